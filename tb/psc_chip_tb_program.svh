@@ -1,0 +1,263 @@
+// Program interpreter: one 64-bit operation per word of tests/cases/<test>.hex
+
+logic [63:0] program_words [0:8191];
+int          spokes_pushed = 0;
+logic [15:0] last_read [128];
+
+task automatic wait_core(input int cycles);
+  repeat (cycles) @(posedge clk_core);
+endtask
+
+task automatic write_register(input logic [6:0] address, input logic [15:0] data, input bit fast_cs,
+                              input int data_bits);
+  spi_write(address, data, fast_cs, data_bits);
+  if (data_bits >= 16) begin
+    if (address == REG_H_BLANK)
+      h_blank = int'(data[9:0]);
+    if (address == REG_V_BLANK)
+      v_blank = int'(data[7:0]);
+    if (address == REG_CTRL && data[3])
+      display_gap_allowed = 1'b1;
+  end
+endtask
+
+task automatic read_status(output logic [15:0] value, output realtime command_time);
+  spi_read(REG_STATUS, value, command_time);
+endtask
+
+// Video sent and no fan left: raster_idle in two reads in a row
+task automatic wait_idle();
+  logic [15:0] value;
+  realtime command_time;
+  int idle_reads;
+  while (!(video_queue.size() == 0 && !video_busy))
+    @(posedge clk_core);
+  wait_core(64);
+  idle_reads = 0;
+  for (int i = 0; i < 2000 && idle_reads < 2; i++) begin
+    read_status(value, command_time);
+    idle_reads = value[1] ? idle_reads + 1 : 0;
+  end
+  if (idle_reads < 2)
+    fail("raster_idle never returned");
+endtask
+
+task automatic poll_register(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] value,
+                             input int timeout_us);
+  logic [15:0] data;
+  realtime command_time;
+  realtime start;
+  start = $realtime;
+  forever begin
+    spi_read(address, data, command_time);
+    if ((data & mask) == value)
+      break;
+    if ($realtime - start > timeout_us * 1000.0) begin
+      fail($sformatf("register %02h never gave %04h under mask %04h (last %04h)", address, value, mask, data));
+      break;
+    end
+  end
+endtask
+
+// Longest fan: from a spoke's last beat to the first STATUS read that shows
+// raster_idle and whose command byte completed at least 40 core cycles after
+// that beat (the handover and wedge setup come before the fan is busy).
+task automatic measure_wedges(input int count);
+  int first;
+  int done;
+  int longest;
+  int cycles;
+  bit measured [SPOKES_MAX];
+  logic [15:0] value;
+  realtime command_time;
+  first = spokes_pushed - count;
+  for (int k = 0; k < SPOKES_MAX; k++)
+    measured[k] = 1'b0;
+  done = 0;
+  longest = 0;
+  while (done < count) begin
+    read_status(value, command_time);
+    for (int k = first; k < first + count; k++) begin
+      if (measured[k] || k > video_spoke || (k == video_spoke && video_beat != BEAT_DONE))
+        continue;
+      if (command_time - spoke_end_time[k] < 40.0 * period_ns || !value[1])
+        continue;
+      cycles = int'((command_time - spoke_end_time[k]) / period_ns + 0.999);
+      $display("[%0t] spoke %0d: fan done within %0d core cycles of its last beat", $time, k, cycles);
+      measured[k] = 1'b1;
+      done++;
+      if (cycles > longest)
+        longest = cycles;
+    end
+  end
+  $display("FIGURE wedge_cycles %0d", longest);
+endtask
+
+// A write frame that is already running when rst_n rises must be ignored.
+task automatic spi_across_reset(input logic [6:0] address, input logic [15:0] data);
+  logic [7:0] command;
+  command = {1'b0, address};
+  spi_select();
+  for (int i = 0; i < 3; i++)
+    spi_quiet_bit(1'b1, 1'b0, "before reset");
+  rst_n = 1'b0;
+  video_abort = video_busy;
+  for (int i = 0; i < 20; i++)
+    spi_quiet_bit(1'b0, 1'b0, "in reset");
+  rst_n = 1'b1;
+  for (int i = 7; i >= 0; i--)
+    spi_quiet_bit(command[i], 1'b0, "after reset");
+  for (int i = 15; i >= 0; i--)
+    spi_quiet_bit(data[i], 1'b0, "after reset");
+  spi_deselect();
+  h_blank = 64;
+  v_blank = 8;
+endtask
+
+task automatic pulse_rst_n(input int low_ns, input bit abort);
+  #($urandom_range(0, 1000) / 100.0);
+  rst_n = 1'b0;
+  if (abort)
+    video_abort = video_busy;
+  #(low_ns);
+  rst_n = 1'b1;
+  h_blank = 64;
+  v_blank = 8;
+  #5;
+endtask
+
+task automatic display_stop();
+  int frames;
+  while (in_frame)
+    @(posedge clk_core);
+  frames = frame_count;
+  wait_core(6 * (256 + h_blank));
+  if (frame_count != frames)
+    fail("a frame started after disp_en fell");
+endtask
+
+task automatic display_start();
+  int frames;
+  realtime start;
+  frames = frame_count;
+  start = $realtime;
+  while (!(frame_count != frames || $realtime - start > 4.0 * (256 + h_blank) * period_ns))
+    @(posedge clk_core);
+  if (frame_count == frames)
+    fail("no frame started after disp_en rose");
+  else if ($realtime - start > (2.0 * (256 + h_blank) + 100.0) * period_ns)
+    fail($sformatf("the first frame started %0.0f ns after disp_en rose", $realtime - start));
+  display_gap_allowed = 1'b0;
+endtask
+
+task automatic run_program();
+  logic [63:0] word;
+  logic [7:0] op;
+  logic [15:0] value;
+  realtime command_time;
+  int frames;
+
+  for (int i = 0; i < 8192; i++)
+    program_words[i] = '0;
+  $readmemh($sformatf("tests/cases/%s.hex", test_name), program_words);
+  if (program_words[0] === '0) begin
+    fail($sformatf("no program for test %s", test_name));
+    return;
+  end
+
+  for (int pc = 0; pc < 8192; pc++) begin
+    word = program_words[pc];
+    op = word[63:56];
+    case (op)
+      OP_END:
+        return;
+      OP_STEP: begin
+        step_number = int'(word[15:0]);
+        $display("[%0t] %s step %0d", $time, test_name, step_number);
+      end
+      OP_SPOKE: begin
+        video_queue.push_back(word);
+        spokes_pushed++;
+      end
+      OP_WRITE:
+        write_register(word[38:32], word[15:0], word[40], word[55:48] == 0 ? 16 : int'(word[55:48]));
+      OP_READ: begin
+        spi_read(word[54:48], value, command_time);
+        last_read[word[54:48]] = value;
+        if (word[31:16] != word[15:0])
+          $display("[%0t] register %02h reads %04h (allowed %04h..%04h under mask %04h)", $time, word[54:48], value,
+                   word[31:16], word[15:0], word[47:32]);
+        if ((value & word[47:32]) < word[31:16] || (value & word[47:32]) > word[15:0])
+          fail($sformatf("register %02h reads %04h, expected %04h..%04h under mask %04h",
+                         word[54:48], value, word[31:16], word[15:0], word[47:32]));
+      end
+      OP_POLL:
+        poll_register(word[54:48], word[47:32], word[15:0], int'(word[31:16]));
+      OP_WAIT_IDLE:
+        wait_idle();
+      OP_CHECK_FRAME:
+        check_frame(int'(word[15:0]), int'(word[31:16]));
+      OP_TABLE:
+        spi_table_burst(word[0]);
+      OP_DELAY:
+        #(real'(word[31:0]) + real'($urandom_range(0, int'(word[47:32]))));
+      OP_VID_WAIT:
+        while (!(video_queue.size() == 0 && !video_busy))
+          @(posedge clk_core);
+      OP_VID_AT:
+        while (!(video_spoke > int'(word[31:16])
+              || (video_spoke == int'(word[31:16]) && video_beat >= int'(word[15:0]))))
+          @(posedge clk_core);
+      OP_VID_HOLD: begin
+        video_release_wait = int'(word[15:8]);
+        video_hold = word[0];
+      end
+      OP_RSTN:
+        pulse_rst_n(int'(word[31:0]), word[32]);
+      OP_WAIT_FRAME: begin
+        if (!word[32]) begin
+          frames = frame_count;
+          while (frame_count == frames)
+            @(posedge clk_core);
+        end
+        while (!(line_index >= int'(word[15:0]) || !in_frame))
+          @(posedge clk_core);
+      end
+      OP_MEASURE:
+        measure_wedges(int'(word[15:0]));
+      OP_SPI_ACROSS_RESET:
+        spi_across_reset(word[38:32], word[15:0]);
+      OP_IRQ: begin
+        wait_core(20);
+        if (irq !== word[0])
+          fail($sformatf("irq is %b, expected %b", irq, word[0]));
+      end
+      OP_DISP: begin
+        if (word[1:0] == 2'd1)
+          display_stop();
+        else
+          display_start();
+      end
+      OP_SAME: begin
+        spi_read(word[6:0], value, command_time);
+        if (value !== last_read[word[6:0]] + word[31:16])
+          fail($sformatf("register %02h went from %04h to %04h, expected a rise of %0d", word[6:0],
+                         last_read[word[6:0]], value, word[31:16]));
+        last_read[word[6:0]] = value;
+      end
+      default:
+        fail($sformatf("unknown operation %h at %0d", op, pc));
+    endcase
+  end
+endtask
+
+// rst_n is low from the start and is released once before the program runs,
+// so that its first pulse gives every asynchronous reset a falling edge,
+// which two-state simulation needs for flops on gated clocks.
+initial begin
+  #1000;
+  rst_n = 1'b1;
+  #300;
+  run_program();
+  finish_run();
+end

@@ -1,0 +1,90 @@
+// SPI host, mode 0 at 20 MHz, bit-banged
+
+realtime spi_cs_rise_time = 0;
+logic [15:0] sine_table [0:2047];
+
+initial $readmemh("tests/cases/sine_table.hex", sine_table);
+
+task automatic spi_select();
+  while ($realtime < spi_cs_rise_time + 2 * SPI_HALF)
+    #1;
+  spi_cs_n = 1'b0;
+  #(SPI_HALF);
+endtask
+
+task automatic spi_deselect();
+  spi_cs_n = 1'b1;
+  spi_cs_rise_time = $realtime;
+endtask
+
+// One bit: mosi is set while spi_sck is low, miso is sampled just before the
+// rising edge. With fast_cs, spi_cs_n rises 1 ns after this rising edge.
+task automatic spi_bit(input logic mosi, output logic miso, input bit fast_cs);
+  spi_mosi = mosi;
+  #(SPI_HALF);
+  miso = spi_miso;
+  spi_sck = 1'b1;
+  if (fast_cs) begin
+    #1;
+    spi_deselect();
+    #(SPI_HALF - 1.0);
+  end else begin
+    #(SPI_HALF);
+  end
+  spi_sck = 1'b0;
+endtask
+
+task automatic spi_quiet_bit(input logic mosi, input bit fast_cs, input string what);
+  logic miso;
+  spi_bit(mosi, miso, fast_cs);
+  if (miso !== 1'b0)
+    fail($sformatf("spi_miso is %b outside read data (%s)", miso, what));
+endtask
+
+// Groups after the first alternate between ~data and data.
+task automatic spi_write(input logic [6:0] address, input logic [15:0] data, input bit fast_cs = 0,
+                         input int data_bits = 16);
+  logic [7:0] command;
+  command = {1'b0, address};
+  spi_select();
+  for (int i = 7; i >= 0; i--)
+    spi_quiet_bit(command[i], 1'b0, "write command");
+  for (int i = 0; i < data_bits; i++)
+    spi_quiet_bit((i / 16) % 2 == 0 ? data[15 - i % 16] : ~data[15 - i % 16], fast_cs && i == data_bits - 1,
+                  "write data");
+  if (!fast_cs)
+    spi_deselect();
+endtask
+
+// The register value is taken when the command byte completes, at command_time.
+task automatic spi_read(input logic [6:0] address, output logic [15:0] data, output realtime command_time);
+  logic [7:0] command;
+  logic miso;
+  command = {1'b1, address};
+  spi_select();
+  for (int i = 7; i >= 0; i--) begin
+    spi_quiet_bit(command[i], 1'b0, "read command");
+    if (i == 0)
+      command_time = $realtime - SPI_HALF;
+  end
+  spi_quiet_bit(1'b0, 1'b0, "turnaround");
+  for (int i = 15; i >= 0; i--) begin
+    spi_bit(1'b0, miso, 1'b0);
+    data[i] = miso;
+  end
+  spi_deselect();
+endtask
+
+task automatic spi_table_burst(input bit fast_cs);
+  logic [7:0] command;
+  spi_write(REG_SINE_ADDR, 16'h0000);
+  command = {1'b0, REG_SINE_DATA};
+  spi_select();
+  for (int i = 7; i >= 0; i--)
+    spi_quiet_bit(command[i], 1'b0, "burst command");
+  for (int k = 0; k < 2048; k++)
+    for (int i = 15; i >= 0; i--)
+      spi_quiet_bit(sine_table[k][i], fast_cs && k == 2047 && i == 0, "burst data");
+  if (!fast_cs)
+    spi_deselect();
+endtask

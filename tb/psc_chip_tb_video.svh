@@ -1,0 +1,86 @@
+// Video source: spokes from a queue, one beat per vid_clk, driven on the falling edge
+
+localparam int BEAT_DONE = 32'h7FFF_FFFF;
+
+logic [63:0] video_queue [$];
+bit          video_hold = 1'b0;
+int          video_release_wait = 0;
+bit          video_abort = 1'b0;
+bit          video_busy = 1'b0;
+int          video_spoke = -1;
+int          video_beat = BEAT_DONE;
+realtime     spoke_end_time [SPOKES_MAX];
+
+initial begin : video_source
+  logic [63:0] record;
+  int azimuth;
+  int samples;
+  int seed;
+  int gap;
+  bit valid_gaps;
+  bit junk;
+  int beat;
+
+  forever begin
+    @(negedge vid_clk);
+    vid_valid = 1'b0;
+    vid_spoke_start = 1'($urandom_range(0, 3) == 0);
+    vid_data = 8'($urandom);
+    if (video_release_wait > 0) begin
+      video_release_wait--;
+      continue;
+    end
+    if (video_hold || video_queue.size() == 0)
+      continue;
+
+    record = video_queue.pop_front();
+    azimuth = int'(record[12:0]);
+    samples = int'(record[24:13]);
+    seed = int'(record[40:25]);
+    gap = int'(record[52:41]);
+    valid_gaps = record[53];
+    junk = record[54];
+    video_busy = 1'b1;
+    video_spoke++;
+    video_beat = -1;
+    for (int i = 0; i < gap; i++) begin
+      @(negedge vid_clk);
+      vid_spoke_start = 1'($urandom_range(0, 3) == 0);
+      vid_data = 8'($urandom);
+    end
+
+    beat = 0;
+    while (beat < samples + 2 && !video_abort) begin
+      if (valid_gaps && beat > 1 && beat % 5 == 0 && vid_valid) begin
+        vid_valid = 1'b0;
+        vid_spoke_start = junk;
+        vid_data = 8'($urandom);
+      end else begin
+        vid_valid = 1'b1;
+        vid_spoke_start = (beat == 0);
+        if (beat == 0)
+          vid_data = {junk ? 3'(seed | 1) : 3'b000, 5'(azimuth >> 8)};
+        else if (beat == 1)
+          vid_data = 8'(azimuth);
+        else
+          vid_data = sample_value(beat - 2, seed);
+        video_beat = beat;
+        beat++;
+      end
+      if (junk && beat == 2 && vid_valid) begin
+        @(negedge vid_clk);
+        vid_valid = 1'b0;
+        vid_spoke_start = 1'b1;
+      end
+      if (beat < samples + 2)
+        @(negedge vid_clk);
+    end
+
+    // the chip samples the last beat at the next rising edge
+    if (video_spoke < SPOKES_MAX)
+      spoke_end_time[video_spoke] = $realtime + VID_PERIOD / 2.0;
+    video_abort = 1'b0;
+    video_beat = BEAT_DONE;
+    video_busy = 1'b0;
+  end
+end

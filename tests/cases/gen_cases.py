@@ -1,0 +1,656 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs and expected frames of tests/cases from the reference model."""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import psc_model as m  # noqa: E402
+
+# program operations, one 64-bit word each (see tb/psc_chip_tb_program.svh)
+OP_END = 0x00
+OP_SPOKE = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_WAIT_IDLE = 0x04
+OP_CHECK_FRAME = 0x05
+OP_TABLE = 0x06
+OP_DELAY = 0x07
+OP_VID_WAIT = 0x08
+OP_VID_AT = 0x09
+OP_RSTN = 0x0A
+OP_WAIT_FRAME = 0x0B
+OP_MEASURE = 0x0C
+OP_POLL = 0x0D
+OP_SPI_ACROSS_RESET = 0x0E
+OP_IRQ = 0x0F
+OP_DISP = 0x10
+OP_STEP = 0x11
+OP_VID_HOLD = 0x12
+OP_SAME = 0x13
+
+SPOKE_VALID_GAPS = 1
+SPOKE_JUNK = 2
+
+WRITE_FAST_CS = 1
+
+DISP_STOP = 1
+DISP_START = 2
+
+NO_FRAME = 0xFFFF
+BASE_CTRL = m.RASTER_EN
+
+
+class Scenario:
+    """Builds one run's program and runs the model alongside it."""
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.random = random.Random(seed)
+        self.chip = m.Chip()
+        self.standard_table = m.sine_table()
+        self.words = []
+        self.frames = 0
+        self.spokes = 0
+        self.steps = 0
+        self.display_on = False
+        self.open_spoke = False
+        self.pending = False
+        self.step_slack = 0
+
+    def emit(self, op, fields, note):
+        assert 0 <= fields < (1 << 56)
+        self.words.append(((op << 56) | fields, note))
+
+    # registers
+
+    def write(self, address, data, fast_cs=False, bits=16, model=True):
+        drawing = address in (m.SPP, m.MAX_STEP) or m.THRESH_BASE < address < m.THRESH_BASE + 16
+        if drawing and self.pending:
+            if self.open_spoke:
+                self.terminate(gap=3000)
+            self.wait_idle()
+        flags = WRITE_FAST_CS if fast_cs else 0
+        self.emit(OP_WRITE, (bits << 48) | (flags << 40) | (address << 32) | (data & 0xFFFF),
+                  f"write 0x{address:02x} = 0x{data:04x}" + (f" ({bits} bits)" if bits != 16 else ""))
+        if model and bits >= 16:
+            groups = bits // 16
+            self.chip.write(address, data if groups % 2 else ~data)
+        if address == m.CTRL:
+            self.display_on = bool(data & m.DISP_EN)
+
+    def read(self, address, expect=None, mask=0xFFFF, low=None, high=None):
+        if low is None:
+            value = self.chip.read(address) if expect is None else expect
+            low = high = value & mask
+            if address == m.STEP_COUNT:
+                high = min(low + self.step_slack, 0xFFFF)
+        self.emit(OP_READ, (address << 48) | (mask << 32) | (low << 16) | high,
+                  f"read 0x{address:02x} & 0x{mask:04x} in 0x{low:04x}..0x{high:04x}")
+
+    def poll(self, address, mask, value, timeout_us=2000):
+        self.emit(OP_POLL, (address << 48) | (mask << 32) | (timeout_us << 16) | value,
+                  f"poll 0x{address:02x} & 0x{mask:04x} == 0x{value:04x}")
+
+    def ctrl(self, bits):
+        self.write(m.CTRL, bits | (m.DISP_EN if self.display_on else 0))
+
+    def irq(self):
+        level = int(bool(self.chip.irq_status & self.chip.regs[m.IRQ_ENABLE]))
+        self.emit(OP_IRQ, level, f"irq is {level}")
+
+    def step(self, text):
+        self.steps += 1
+        self.emit(OP_STEP, self.steps, text)
+
+    # sine table
+
+    def load_table(self, fast_cs=False):
+        self.emit(OP_TABLE, int(fast_cs), "burst load of the sine table")
+        self.chip.table = list(self.standard_table)
+        self.chip.regs[m.SINE_ADDR] = 0
+
+    def load_entries(self, azimuths):
+        wanted = sorted({k for a in azimuths for k in m.table_indices(a % m.TURN)})
+        for k in wanted:
+            if self.chip.table[k] == self.standard_table[k]:
+                continue
+            if self.chip.regs[m.SINE_ADDR] != k:
+                self.write(m.SINE_ADDR, k)
+            self.write(m.SINE_DATA, self.standard_table[k])
+
+    # video
+
+    def spoke(self, azimuth, beats=2048, seed=None, gap=0, flags=0, fate="drawn", preload=True):
+        """Queue a spoke; fate is drawn, dropped, lost (reset) or unsure (the caller models it)."""
+        if seed is None:
+            seed = self.random.randrange(1, 1 << 16)
+        azimuth %= m.TURN
+        if preload and fate != "lost":
+            self.load_entries([azimuth, azimuth - 1])
+        assert beats < 4096 and gap < 4096
+        self.emit(OP_SPOKE, (flags << 53) | (gap << 41) | (seed << 25) | (beats << 13) | azimuth,
+                  f"spoke {self.spokes}: azimuth {azimuth}, {beats} samples, seed {seed}, gap {gap}, {fate}")
+        samples = m.spoke_samples(seed, beats)
+        if fate == "drawn":
+            self.chip.spoke(azimuth, samples)
+        elif fate == "dropped":
+            self.chip.spoke(azimuth, samples, dropped=True)
+        elif fate == "unsure":
+            self.step_slack += 1
+        self.open_spoke = 0 < beats < m.MAX_SAMPLES and fate != "lost"
+        self.pending = True
+        self.spokes += 1
+        return self.spokes - 1, seed
+
+    def terminate(self, gap=0):
+        """Header beats only, which end the previous spoke; this spoke stays open with no samples."""
+        return self.spoke(0, beats=0, gap=gap, fate="empty", preload=False)
+
+    def vid_wait(self):
+        self.emit(OP_VID_WAIT, 0, "video queue empty")
+
+    def vid_at(self, spoke, beat):
+        self.emit(OP_VID_AT, (spoke << 16) | beat, f"at spoke {spoke} beat {beat}")
+
+    def vid_hold(self, hold, delay=0):
+        self.emit(OP_VID_HOLD, (delay << 8) | int(hold), f"video hold {int(hold)} after {delay} cycles")
+
+    def wait_idle(self):
+        self.emit(OP_WAIT_IDLE, 0, "video sent, raster idle")
+        self.pending = False
+
+    # display and frame
+
+    def check_frame(self, alternative=None):
+        """Compare the next whole display frame with the model frame (or an alternative)."""
+        assert not self.open_spoke and not self.pending, "spokes still open or drawing"
+        self.frames += 1
+        index = self.frames
+        m.write_frame_hex(self.frame_path(index), self.chip.frame,
+                          f"expected frame {index} of run {self.name}, written by tests/cases/gen_cases.py")
+        alt = NO_FRAME
+        if alternative is not None:
+            self.frames += 1
+            alt = self.frames
+            m.write_frame_hex(self.frame_path(alt), alternative,
+                              f"alternative frame {alt} of run {self.name}, written by tests/cases/gen_cases.py")
+        enabled = self.display_on
+        if not enabled:
+            self.write(m.CTRL, self.chip.regs[m.CTRL] | m.DISP_EN)
+        self.emit(OP_CHECK_FRAME, (alt << 16) | index, f"check frame {index}")
+        if not enabled:
+            self.write(m.CTRL, self.chip.regs[m.CTRL] & ~m.DISP_EN)
+            self.emit(OP_DISP, DISP_STOP, "display stops after the frame")
+        self.chip.irq_status |= m.IRQ_FRAME
+
+    def frame_path(self, index):
+        return os.path.join(HERE, f"{self.name}_f{index}.hex")
+
+    def wait_frame(self, lines=0):
+        self.emit(OP_WAIT_FRAME, lines, f"next frame start, then {lines} lines")
+
+    def delay(self, ns, spread=0):
+        self.emit(OP_DELAY, (spread << 32) | ns, f"delay {ns} ns (+{spread})")
+
+    # resets
+
+    def rst_n(self, ns=1000, abort=False):
+        self.emit(OP_RSTN, (int(abort) << 32) | ns, f"rst_n low {ns} ns" + (", video cut" if abort else ""))
+        self.chip.reset()
+        self.step_slack = 0
+        self.open_spoke = False
+        self.pending = False
+        self.chip.table = [None] * m.QUARTER
+        self.display_on = False
+
+    def start(self, spp=0x0400, display=False):
+        """Reset and the first settings, used at the start of every run."""
+        self.rst_n(1000)
+        self.poll(m.STATUS, 0x0001, 0x0001)
+        self.chip.irq_status |= m.IRQ_CLEAR
+        self.write(m.H_BLANK, 16)
+        self.write(m.V_BLANK, 1)
+        if spp != 0x0400:
+            self.write(m.SPP, spp)
+        self.display_on = display
+        self.ctrl(BASE_CTRL)
+
+    def finish(self):
+        self.emit(OP_END, 0, "end")
+        path = os.path.join(HERE, f"{self.name}.hex")
+        with open(path, "w") as handle:
+            handle.write(f"// program of run {self.name}, written by tests/cases/gen_cases.py\n")
+            for word, note in self.words:
+                handle.write(f"{word:016x} // {note}\n")
+
+
+# runs
+
+def workload():
+    sc = Scenario("workload", seed=11)
+    sc.start(spp=0x05A8)
+    sc.load_table()
+    sc.write(m.IRQ_ENABLE, m.IRQ_DROP)
+    sc.step("full spokes back to back at the diagonals")
+    azimuths = []
+    for centre in (1024, 3072, 5120, 7168):
+        a = centre - 3
+        for step in (1, 2, 1, 2):
+            azimuths.append(a)
+            a += step
+    for a in azimuths:
+        sc.spoke(a, beats=2048, preload=False)
+    sc.emit(OP_MEASURE, len(azimuths), "measure each fan from its last beat to raster_idle")
+    sc.wait_idle()
+    sc.read(m.DROP_COUNT, 0)
+    sc.read(m.STEP_COUNT)
+    sc.irq()
+    sc.check_frame()
+    sc.finish()
+
+
+def spi():
+    sc = Scenario("spi", seed=12)
+    sc.step("first frame after rst_n, cs_n rising 1 ns after the last edge")
+    sc.rst_n(1000)
+    sc.write(m.IRQ_ENABLE, 0x0005, fast_cs=True)
+    sc.read(m.IRQ_ENABLE, 0x0005)
+
+    sc.step("reset values")
+    for address in range(0x00, 0x20):
+        if address in (m.IRQ_ENABLE, m.SINE_DATA):
+            continue
+        if address == m.STATUS:
+            sc.read(address, mask=0x0000)
+        elif address == m.IRQ_STATUS:
+            sc.read(address, 0, mask=0x0007)
+        else:
+            sc.read(address, m.RESET_VALUES.get(address, 0))
+    for address in (0x20, 0x3F, 0x55, 0x7F):
+        sc.read(address, 0)
+
+    sc.step("clear pass")
+    sc.poll(m.STATUS, 0x0001, 0x0001)
+    sc.chip.irq_status |= m.IRQ_CLEAR
+    sc.read(m.IRQ_STATUS, m.IRQ_CLEAR, mask=0x000F)
+    sc.irq()
+    sc.write(m.IRQ_ENABLE, m.IRQ_CLEAR)
+    sc.irq()
+    sc.write(m.IRQ_STATUS, m.IRQ_CLEAR)
+    sc.read(m.IRQ_STATUS, 0, mask=0x000F)
+    sc.irq()
+
+    sc.step("write and read back every register")
+    patterns = (0xFFFF, 0x0000, 0xA5A5, 0x5A5A)
+    for address in sorted(m.WRITE_MASKS):
+        if address in (m.CTRL, m.SINE_ADDR):
+            continue
+        for data in patterns:
+            sc.write(address, data)
+            sc.read(address)
+    for address in (m.ID, m.STATUS, m.DROP_COUNT, m.STEP_COUNT, 0x0E, 0x0F, 0x10, 0x44):
+        sc.write(address, 0x1234, model=False)
+        sc.read(address, mask=0xFFFF if address != m.STATUS else 0xFFF8)
+    sc.write(m.SINE_ADDR, 0x0ABC)
+    sc.read(m.SINE_ADDR)
+
+    sc.step("groups, short and long frames")
+    sc.write(m.MAX_STEP, 0x0033, bits=12)
+    sc.read(m.MAX_STEP)
+    sc.write(m.MAX_STEP, 0x0021, bits=16 + 9)
+    sc.read(m.MAX_STEP, 0x0021)
+    sc.write(m.MAX_STEP, 0x0010, fast_cs=True)
+    sc.read(m.MAX_STEP, 0x0010)
+    sc.write(m.THRESH_BASE + 3, 0x0042, bits=32)
+    sc.read(m.THRESH_BASE + 3, 0x00BD)
+    sc.write(m.THRESH_BASE + 3, 0x0043, bits=48 + 5)
+    sc.read(m.THRESH_BASE + 3, 0x0043)
+
+    sc.step("a frame running when rst_n rises")
+    sc.emit(OP_SPI_ACROSS_RESET, (m.IRQ_ENABLE << 32) | 0x000F, "write of IRQ_ENABLE across rst_n")
+    sc.chip.reset()
+    sc.chip.table = [None] * m.QUARTER
+    sc.read(m.IRQ_ENABLE, 0)
+    sc.write(m.IRQ_ENABLE, 0x0003)
+    sc.read(m.IRQ_ENABLE, 0x0003)
+
+    sc.step("burst table load and spokes drawn from it")
+    sc.poll(m.STATUS, 0x0001, 0x0001)
+    sc.chip.irq_status |= m.IRQ_CLEAR
+    sc.write(m.H_BLANK, 16)
+    sc.write(m.V_BLANK, 1)
+    sc.load_table(fast_cs=True)
+    sc.read(m.SINE_ADDR, 0)
+    thresholds = [5, 9, 200, 30, 31, 32, 100, 101, 255, 0, 64, 128, 250, 1, 2]
+    for k, t in enumerate(thresholds, start=1):
+        sc.write(m.THRESH_BASE + k, t)
+    sc.write(m.SPP, 0x0300)
+    sc.ctrl(BASE_CTRL)
+    for a in (100, 101, 103, 2200, 2201, 5000, 5016, 8000):
+        sc.spoke(a, beats=2048, gap=3000, preload=False)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.read(m.IRQ_STATUS, mask=0x000B)
+    sc.irq()
+    sc.check_frame()
+    sc.finish()
+
+
+def azimuth():
+    sc = Scenario("azimuth", seed=13)
+    sc.start(spp=0x0100)
+    sc.write(m.IRQ_ENABLE, m.IRQ_STEP)
+    sc.step("wrap, repeat, step back, half turn, MAX_STEP")
+    sequence = [8190, 8191, 0, 1, 1, 0, 4097, 4113, 4130, 4131, 4131 + 255]
+    sequence += [2046, 2047, 2048, 2049, 2050, 4094, 4095, 4096, 4097, 6142, 6143, 6144, 6145, 6146]
+    sequence += [8191, 0, 39, 55]
+    for a in sequence:
+        sc.spoke(a, beats=300, gap=3000)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.read(m.DROP_COUNT, 0)
+    sc.read(m.IRQ_STATUS, mask=0x000B)
+    sc.irq()
+    sc.write(m.IRQ_STATUS, m.IRQ_STEP)
+    sc.irq()
+
+    sc.step("MAX_STEP 255 and 0")
+    sc.write(m.MAX_STEP, 0x00FF)
+    for a in (7000, 7255, 7256, 7512):
+        sc.spoke(a, beats=300, gap=3000)
+    sc.write(m.MAX_STEP, 0x0000)
+    for a in (1200, 1201, 1202):
+        sc.spoke(a, beats=300, gap=3000)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.check_frame()
+    sc.finish()
+
+
+def drop():
+    sc = Scenario("drop", seed=14)
+    sc.start(spp=0x0600)
+    sc.write(m.MAX_STEP, 0x00FF)
+    sc.write(m.IRQ_ENABLE, m.IRQ_DROP)
+    sc.load_entries([2800, 2799, 3000, 2999, 3001, 3002, 3003, 3004])
+
+    sc.step("two spokes dropped while a wide fan reads its half")
+    sc.spoke(2800, beats=40, gap=10, preload=False)
+    sc.terminate(gap=10)
+    sc.wait_idle()
+    sc.spoke(3000, beats=2048, gap=10, preload=False)
+    sc.spoke(3001, beats=20, preload=False)
+    sc.spoke(3002, beats=20, fate="dropped", preload=False)
+    sc.spoke(3004, beats=20, fate="dropped", preload=False)
+    sc.spoke(3003, beats=20, gap=4000, preload=False)
+    sc.terminate(gap=4000)
+    sc.wait_idle()
+    sc.read(m.DROP_COUNT, 2)
+    sc.read(m.IRQ_STATUS, mask=0x0001)
+    sc.irq()
+    sc.write(m.IRQ_STATUS, m.IRQ_DROP)
+    sc.irq()
+    sc.read(m.STEP_COUNT)
+
+    sc.step("short spokes over long ones in both halves")
+    sc.write(m.SPP, 0x0080)
+    sc.spoke(5000, beats=2048, gap=3000, flags=SPOKE_VALID_GAPS)
+    sc.spoke(5001, beats=2048, gap=3000, flags=SPOKE_JUNK)
+    for beats in (13, 100, 7, 1, 9, 2100, 8, 0, 17):
+        sc.spoke(sc.chip.previous + 1, beats=beats, gap=3000, flags=SPOKE_VALID_GAPS | SPOKE_JUNK)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.read(m.DROP_COUNT, 2)
+    sc.read(m.STEP_COUNT)
+    sc.check_frame()
+    sc.finish()
+
+
+def display():
+    sc = Scenario("display", seed=15)
+    sc.start(spp=0x0200, display=True)
+    sc.write(m.IRQ_ENABLE, m.IRQ_FRAME)
+    for a in (600, 601, 602, 3000, 3001, 6000, 6010):
+        sc.spoke(a, beats=2048, gap=2000)
+    sc.wait_idle()
+    sc.chip.irq_status |= m.IRQ_FRAME
+    sc.read(m.IRQ_STATUS, mask=m.IRQ_FRAME)
+    sc.irq()
+
+    sc.step("decay passes with period 2")
+    sc.wait_frame(200)
+    sc.write(m.DECAY, 0x0302)
+    sc.wait_frame()
+    sc.wait_frame()
+    sc.emit(OP_WAIT_FRAME, (1 << 32) | 300, "300 lines into the current frame")
+    sc.write(m.DECAY, 0x0300)
+    sc.chip.decay(1)
+    sc.check_frame()
+
+    sc.step("display off and on, other blanking")
+    sc.write(m.CTRL, BASE_CTRL)
+    sc.emit(OP_DISP, DISP_STOP, "display stops after the frame")
+    sc.write(m.H_BLANK, 37)
+    sc.write(m.V_BLANK, 2)
+    sc.write(m.CTRL, BASE_CTRL | m.DISP_EN)
+    sc.emit(OP_DISP, DISP_START, "frame within a line time")
+    sc.emit(OP_WAIT_FRAME, (1 << 32) | 100, "100 lines into the frame")
+    sc.finish()
+
+
+def window():
+    sc = Scenario("window", seed=16)
+    sc.start(spp=0x07FF)
+    sc.step("eight samples a pixel near the axes")
+    for a in (2040, 2056, 2057, 6136, 6152, 4090, 4106, 8185, 9):
+        sc.spoke(a, beats=2048, gap=300)
+
+    sc.step("smallest SPP and wide steps")
+    sc.write(m.SPP, 0x0001)
+    for a in (39, 55, 300, 316):
+        sc.spoke(a, beats=2048, gap=300)
+    sc.write(m.SPP, 0x0155)
+    for a in (1500, 1516, 1532, 3500, 3516):
+        sc.spoke(a, beats=1111, gap=2000)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.check_frame()
+    sc.finish()
+
+
+def resets():
+    sc = Scenario("resets", seed=17)
+    rnd = sc.random
+    sc.start(spp=0x0400, display=True)
+    run = BASE_CTRL
+
+    def repeat_pair(a, seed, beats=2048):
+        """The same spoke twice: whether the first is drawn or not, the frame ends the same."""
+        sc.spoke(a, beats=beats, seed=seed, fate="unsure")
+        sc.spoke(a, beats=beats, seed=seed)
+
+    sc.step("video reset in mid-spoke, then both halves")
+    s1, _ = sc.spoke(1500)
+    s2, _ = sc.spoke(1501, fate="lost")
+    sc.vid_at(s2, 400 + rnd.randrange(600))
+    sc.ctrl(run | m.VID_RESET)
+    sc.ctrl(run)
+    sc.vid_wait()
+    for a in (1502, 1503, 1504):
+        sc.spoke(a)
+    sc.wait_idle()
+    sc.read(m.DROP_COUNT, 0)
+
+    sc.step("a spoke in the first cycles after a video reset")
+    drops = sc.chip.drop_count
+    for offset in (0, 1, 2, 3, 5):
+        a = 2000 + 10 * offset
+        sc.spoke(a - 1)
+        sc.wait_idle()
+        seed = rnd.randrange(1, 1 << 16)
+        sc.vid_hold(True)
+        sc.spoke(a, beats=300, seed=seed, fate="unsure")
+        sc.ctrl(run | m.VID_RESET)
+        sc.ctrl(run)
+        sc.vid_hold(False, delay=offset)
+        sc.spoke(a, beats=300, seed=seed)
+        sc.terminate(gap=3000)
+        sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    # a spoke that meets no grant yet is dropped and counted, which the
+    # specification allows until vid_idle shows the reset finished
+    sc.read(m.DROP_COUNT, low=drops, high=drops + 5)
+    sc.emit(OP_READ, (m.DROP_COUNT << 48) | (0xFFFF << 32) | (0 << 16) | 0xFFFF, "resynchronise DROP_COUNT")
+    sc.step("a spoke as soon as vid_idle shows the video reset finished")
+    sc.spoke(2099)
+    sc.wait_idle()
+    sc.ctrl(run | m.VID_RESET)
+    sc.vid_hold(True)
+    sc.spoke(2100, beats=300)
+    sc.ctrl(run)
+    sc.poll(m.STATUS, 0x0004, 0x0004)
+    sc.vid_hold(False)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.emit(OP_SAME, m.DROP_COUNT, "DROP_COUNT unchanged since the last read")
+
+    sc.step("the first spoke after a rasterizer reset takes the step rule")
+    sc.emit(OP_READ, (m.STEP_COUNT << 48) | (0xFFFF << 32) | 0xFFFF, "note STEP_COUNT")
+    sc.spoke(2998)
+    sc.wait_idle()
+    sc.ctrl(run | m.RASTER_RESET)
+    sc.ctrl(run)
+    sc.poll(m.STATUS, 0x0002, 0x0002)
+    sc.spoke(2999)
+    sc.wait_idle()
+    sc.emit(OP_SAME, (2 << 16) | m.STEP_COUNT, "STEP_COUNT up by 2")
+
+    sc.step("rasterizer reset in mid-fan")
+    seed = rnd.randrange(1, 1 << 16)
+    target, _ = sc.spoke(3000, seed=seed, fate="unsure")
+    sc.vid_at(target, 2050)
+    sc.delay(rnd.randrange(1000))
+    sc.read(m.STATUS, 0x0000, mask=0x0002)
+    sc.ctrl(run | m.RASTER_RESET)
+    sc.ctrl(run)
+    sc.poll(m.STATUS, 0x0002, 0x0002)
+    sc.spoke(3000, seed=seed)
+    sc.wait_idle()
+
+    sc.step("resets across the spoke handover")
+    for index, offset in enumerate((-3, -1, 0, 1, 2, 4)):
+        kind = m.RASTER_RESET if index % 2 == 0 else m.VID_RESET
+        a = 3500 + 20 * index
+        sc.spoke(a - 1)
+        seed = rnd.randrange(1, 1 << 16)
+        target, _ = sc.spoke(a, seed=seed, fate="unsure")
+        # the write commits about 60 beats after it starts
+        sc.vid_at(target, 2050 - 61 + offset)
+        sc.ctrl(run | kind)
+        sc.ctrl(run)
+        sc.poll(m.STATUS, 0x0006, 0x0006)
+        sc.spoke(a, seed=seed)
+        sc.wait_idle()
+    sc.emit(OP_SAME, m.DROP_COUNT, "DROP_COUNT unchanged since the last read")
+
+    sc.step("both control resets together in mid-spoke and mid-fan")
+    sc.spoke(4599)
+    seed = rnd.randrange(1, 1 << 16)
+    sc.spoke(4600, seed=seed, fate="unsure")
+    third, _ = sc.spoke(4601, fate="lost")
+    sc.vid_at(third, 250 + rnd.randrange(200))
+    sc.read(m.STATUS, 0x0000, mask=0x0006)
+    sc.ctrl(run | m.VID_RESET | m.RASTER_RESET)
+    sc.ctrl(run)
+    sc.vid_wait()
+    sc.poll(m.STATUS, 0x0006, 0x0006)
+    sc.spoke(4600, seed=seed)
+    sc.spoke(4601)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT, low=0, high=0xFFFF)
+    sc.check_frame()
+
+    sc.step("all resets together")
+    sc.spoke(7000)
+    sc.vid_wait()
+    sc.ctrl(run | m.VID_RESET | m.RASTER_RESET)
+    sc.rst_n(1000)
+    sc.read(m.CTRL, 0)
+    sc.poll(m.STATUS, 0x0001, 0x0001)
+    sc.chip.irq_status |= m.IRQ_CLEAR
+    sc.write(m.H_BLANK, 16)
+    sc.write(m.V_BLANK, 1)
+    sc.display_on = True
+    sc.ctrl(run)
+    sc.poll(m.STATUS, 0x0006, 0x0006)
+    for a in (7100, 7101, 7102):
+        sc.spoke(a)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT, 1)
+    sc.read(m.DROP_COUNT, 0)
+
+    sc.step("rst_n in mid-spoke, mid-fan and mid-scan-out, then access at once")
+    sc.spoke(5500)
+    last, _ = sc.spoke(5501, fate="lost")
+    sc.vid_at(last, 700 + rnd.randrange(300))
+    sc.vid_hold(True)
+    seed = rnd.randrange(1, 1 << 16)
+    sc.spoke(6000, beats=300, seed=seed, fate="unsure")
+    sc.rst_n(1000, abort=True)
+    sc.vid_hold(False)
+    sc.write(m.IRQ_ENABLE, m.IRQ_CLEAR, fast_cs=True)
+    sc.read(m.IRQ_ENABLE, m.IRQ_CLEAR)
+    sc.read(m.SPP, 0x0400)
+    sc.read(m.CTRL, 0)
+    sc.read(m.DROP_COUNT, 0)
+    sc.poll(m.STATUS, 0x0001, 0x0001)
+    sc.chip.irq_status |= m.IRQ_CLEAR
+    sc.irq()
+    sc.write(m.H_BLANK, 16)
+    sc.write(m.V_BLANK, 1)
+    sc.load_entries([6000, 5999])
+    sc.display_on = True
+    sc.ctrl(run)
+    sc.spoke(6000, beats=300, seed=seed)
+    sc.terminate(gap=10)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.check_frame()
+    sc.finish()
+
+
+RUNS = {
+    "workload": workload,
+    "resets": resets,
+    "spi": spi,
+    "azimuth": azimuth,
+    "drop": drop,
+    "display": display,
+    "window": window,
+}
+
+
+def write_sine_table():
+    path = os.path.join(HERE, "sine_table.hex")
+    with open(path, "w") as handle:
+        handle.write("// sine table T[k], written by tests/cases/gen_cases.py\n")
+        for value in m.sine_table():
+            handle.write(f"{value:04x}\n")
+
+
+def main():
+    names = sys.argv[1:] or list(RUNS)
+    write_sine_table()
+    for name in names:
+        RUNS[name]()
+
+
+if __name__ == "__main__":
+    main()
