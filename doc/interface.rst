@@ -151,10 +151,11 @@ and its sample count ``n`` (1 to 2,048). The chip then draws the fan from
 the previous azimuth ``p`` to ``a``.
 
 Azimuth step rule. The step is ``d = (a - p) mod 8192``. If ``d`` is 0, or
-greater than ``MAX_STEP``, or the spoke is the first drawn after ``rst_n``
-or after a rasterizer reset, the chip uses ``p = (a - 1) mod 8192`` instead
-and counts the spoke in ``STEP_COUNT``. ``p`` then becomes ``a`` for the
-next spoke. A dropped spoke never reaches this rule.
+greater than ``MAX_STEP``, or the spoke is the first drawn after ``rst_n``,
+after a rasterizer reset or after a discarded spoke, the chip uses
+``p = (a - 1) mod 8192`` instead and counts the spoke in ``STEP_COUNT``.
+``p`` then becomes ``a`` for the next spoke. A dropped or discarded spoke
+never reaches this rule.
 
 Pixel rule. For every pixel of the frame, with S_p = S(p), C_p = C(p),
 S_a = S(a), C_a = C(a) and ``SPP`` the samples-per-pixel register::
@@ -173,6 +174,17 @@ half open, so adjacent fans never share a pixel and never leave a gap.)
 Every quantity above is an exact integer, and the chip computes it
 incrementally without rounding, so the frame contents are fully determined
 by the spokes and the registers.
+
+Drawing off. While ``CTRL.raster_en`` is 0, or before the clear pass after
+``rst_n`` has finished, every handed-over spoke that is not yet being drawn
+is discarded. Its line buffer half is freed at once and nothing is drawn.
+A discarded spoke is neither dropped nor counted in ``DROP_COUNT`` or
+``STEP_COUNT``, and it does not change the previous azimuth, so the next
+spoke that is drawn is treated as a first spoke. A fan that was already
+being drawn when ``raster_en`` fell is finished. For example, with
+``raster_en`` cleared after spoke 1000 and set again before spoke 1003, the
+spokes 1001 and 1002 are discarded and 1003 is drawn as a one-count fan
+and counted in ``STEP_COUNT``.
 
 Frame order. Fans are drawn in the order their spokes were accepted. Pixel
 updates and decay steps on one word take effect in the order the frame
@@ -279,7 +291,8 @@ All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
      - R
      - 0x0000
      - bit 0 ``clear_done``: the clear pass after ``rst_n`` has finished;
-       bit 1 ``raster_idle``: no fan in progress; bit 2 ``vid_idle``
+       bit 1 ``raster_idle``: no fan in progress; bit 2 ``vid_idle``: the
+       video input has left its reset and has no spoke in progress
    * - 0x03
      - ``IRQ_STATUS``
      - R, W1C
@@ -406,6 +419,24 @@ port ignores every beat, SPI frames are ignored while ``rst_n`` is low,
 and the display shows no valid pixels while ``rst_n`` is low or until the
 clear pass has finished. ``STATUS.raster_idle`` and ``STATUS.vid_idle`` show
 when a unit has finished its reset.
+
+The chip comes out of reset at most 100 ns after ``rst_n`` rises. Until
+then it may still act as in reset: an SPI frame whose ``spi_cs_n`` falls
+earlier can be ignored to its end, video beats are ignored, and nothing is
+shown. A host therefore starts its first SPI frame, and the radar its first
+spoke, at least 100 ns after ``rst_n`` rises. The bound covers the reset
+and ``spi_cs_n`` synchronizers on the SPI side (under 45 ns at 90 MHz) and,
+on the video side, the reset synchronizer and the first line buffer grant
+(about 80 ns at 50 MHz).
+
+After ``rst_n`` or a video reset, the video input ignores every beat until
+the core has granted it its first line buffer half, so no spoke is dropped
+or counted in that time. A spoke whose header 0 arrives at least 50
+``vid_clk`` cycles (1 us) after the write that clears ``CTRL.vid_reset``
+takes effect is received as usual, provided a half is free then. If both
+halves still hold spokes handed over before the video reset, the video
+input leaves its reset once one of them is freed. ``STATUS.vid_idle`` reads
+1 only after the video input has left its reset.
 
 Latency
 -------

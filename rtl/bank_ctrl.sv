@@ -140,6 +140,6 @@ module bank_ctrl (
   end
 
   // The xbar leaves the slot of every write free
-  assert property (@(posedge clk) !(write_valid && request_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && request_valid));
 
 endmodule

@@ -44,7 +44,7 @@ module blk_merge #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_check
     for (genvar m = k + 1; m < LANES; m++) begin : g_pair
-      assert property (@(posedge clk)
+      assert property (@(posedge clk) disable iff (!rst_n)
         !(upd_valid[k] && upd_valid[m] && upd_bank[k] == upd_bank[m] && upd_word[k] == upd_word[m]));
     end
   end

@@ -1,8 +1,9 @@
 // Line buffer half ownership. A free half is granted to vid_in ahead of time
 // with a toggle, vid_in answers with a take toggle when a spoke starts in it and
 // with a handover toggle when the spoke is written, and the handed-over spokes
-// are offered to wedge_setup in order. While CTRL.vid_reset is held, halves
-// still with the video input are taken back and every toggle returns to 0.
+// are offered to wedge_setup in order, which draws or discards each. While
+// CTRL.vid_reset is held, halves still with the video input are taken back and
+// every toggle returns to 0.
 module half_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,12 +16,14 @@ module half_ctrl (
   input  logic        handover_half,
   input  logic [12:0] handover_azimuth,
   input  logic [11:0] handover_count,
+  input  logic        vid_running,
 
   output logic        spoke_valid,
   input  logic        spoke_ready,
   output logic        spoke_half,
   output logic [12:0] spoke_azimuth,
   output logic [11:0] spoke_count,
+  input  logic        spoke_discard,
 
   input  logic        half_free,
   input  logic        half_free_id,
@@ -41,6 +44,7 @@ module half_ctrl (
   logic take_seen;
   logic handover_sync;
   logic handover_seen;
+  logic running_sync;
 
   sync_bit u_take_sync (
     .clk  (clk),
@@ -54,6 +58,13 @@ module half_ctrl (
     .rst_n(rst_n),
     .d    (handover_toggle),
     .q    (handover_sync)
+  );
+
+  sync_bit u_running_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (vid_running),
+    .q    (running_sync)
   );
 
   // The seen copies follow the synchronizers during vid_reset, so the
@@ -94,6 +105,7 @@ module half_ctrl (
   logic              grant_now;
   logic              grant_pick;
   logic              accept;
+  logic              discard;
 
   assign any_granted = (state[0] == GRANTED) | (state[1] == GRANTED);
   assign any_free    = (state[0] == FREE) | (state[1] == FREE);
@@ -106,6 +118,7 @@ module half_ctrl (
   assign spoke_azimuth = azimuth[next_half];
   assign spoke_count   = count[next_half];
   assign accept        = spoke_valid & spoke_ready;
+  assign discard       = spoke_valid & spoke_discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +140,9 @@ module half_ctrl (
             else if (handover_event && handover_half == 1'(h))
               state[h] <= HANDED;
           HANDED:
-            if (accept && next_half == 1'(h))
+            if (discard && next_half == 1'(h))
+              state[h] <= FREE;
+            else if (accept && next_half == 1'(h))
               state[h] <= DRAWING;
           DRAWING:
             if (half_free && half_free_id == 1'(h))
@@ -144,7 +159,7 @@ module half_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       next_half <= 1'b0;
-    else if (accept)
+    else if (accept || discard)
       next_half <= ~next_half;
     else if (handover_event && !any_handed)
       next_half <= handover_half;
@@ -162,7 +177,7 @@ module half_ctrl (
     end
   end
 
-  assign vid_idle = (state[0] != TAKEN) & (state[1] != TAKEN) &
+  assign vid_idle = running_sync & (state[0] != TAKEN) & (state[1] != TAKEN) &
                     (take_sync == take_seen) & (handover_sync == handover_seen);
 
 endmodule

@@ -94,6 +94,7 @@ module psc_core #(
   logic [12:0]      handover_azimuth;
   logic [11:0]      handover_count;
   logic             drop_toggle;
+  logic             vid_running;
   logic             lb_wr_en;
   logic [8:0]       lb_wr_addr;
   logic [31:0]      lb_wr_data;
@@ -119,6 +120,7 @@ module psc_core #(
     .handover_azimuth(handover_azimuth),
     .handover_count  (handover_count),
     .drop_toggle     (drop_toggle),
+    .running         (vid_running),
     .lb_wr_en        (lb_wr_en),
     .lb_wr_addr      (lb_wr_addr),
     .lb_wr_data      (lb_wr_data)
@@ -139,6 +141,7 @@ module psc_core #(
   logic        vid_idle;
   logic        spoke_valid;
   logic        spoke_ready;
+  logic        spoke_discard;
   logic        spoke_half;
   logic [12:0] spoke_azimuth;
   logic [11:0] spoke_count;
@@ -156,8 +159,10 @@ module psc_core #(
     .handover_half   (handover_half),
     .handover_azimuth(handover_azimuth),
     .handover_count  (handover_count),
+    .vid_running     (vid_running),
     .spoke_valid     (spoke_valid),
     .spoke_ready     (spoke_ready),
+    .spoke_discard   (spoke_discard),
     .spoke_half      (spoke_half),
     .spoke_azimuth   (spoke_azimuth),
     .spoke_count     (spoke_count),
@@ -309,6 +314,7 @@ module psc_core #(
     .raster_idle    (raster_idle),
     .spoke_valid    (spoke_valid),
     .spoke_ready    (spoke_ready),
+    .spoke_discard  (spoke_discard),
     .spoke_half     (spoke_half),
     .spoke_azimuth  (spoke_azimuth),
     .spoke_count    (spoke_count),

@@ -262,15 +262,16 @@ module sample_window #(
     end
   end
 
-  // half ownership
+  // Half ownership. A claim that meets the first cycle of a rasterizer reset
+  // is freed along with it, from the claim's own half number.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owned <= 1'b0;
       half_free <= 1'b0;
       half_free_id <= 1'b0;
     end else begin
-      half_free <= owned && (raster_rst || (pass && b_last));
-      half_free_id <= half;
+      half_free <= raster_rst ? (owned || fan_claim) : (owned && pass && b_last);
+      half_free_id <= fan_claim ? fan_half : half;
       if (raster_rst || (pass && b_last)) begin
         owned <= 1'b0;
       end else if (fan_claim) begin

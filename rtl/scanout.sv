@@ -248,12 +248,17 @@ module scanout (
     end
   end
 
-  // outputs change only in the half cycle after disp_clk rises
-  assert property (@(posedge clk) $changed({disp_data, disp_valid, disp_line_start, disp_frame_start}) |-> phase);
+  // Outputs change only in the half cycle after disp_clk rises. The reset
+  // clears them asynchronously in either phase, so it is left out.
+  logic [10:0] outputs;
+
+  assign outputs = {disp_data, disp_valid, disp_line_start, disp_frame_start};
+
+  assert property (@(posedge clk) disable iff (!rst_n) outputs == $past(outputs) || phase);
 
   // reads never wait past the next issue, and the FIFO neither runs dry nor overflows
-  assert property (@(posedge clk) issue |-> !so_valid || so_ready);
-  assert property (@(posedge clk) pop |-> fifo_count != 3'd0);
-  assert property (@(posedge clk) ret_valid |-> fifo_count != 3'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) !issue || !so_valid || so_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || fifo_count != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !ret_valid || fifo_count != 3'(DEPTH) || pop);
 
 endmodule

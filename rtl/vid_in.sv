@@ -24,6 +24,7 @@ module vid_in (
   output logic [12:0]      handover_azimuth,
   output logic [11:0]      handover_count,
   output logic             drop_toggle,
+  output logic             running,
 
   output logic             lb_wr_en,
   output logic [8:0]       lb_wr_addr,
@@ -59,8 +60,12 @@ module vid_in (
   // Threshold copy. The copy is loaded through a clock gate a few cycles
   // after csr flips thresh_toggle, while the csr registers are held. It is
   // reset by the chip reset only, so it stays valid across CTRL.vid_reset.
+  // The gate is also open during the chip reset, so the copy takes its reset
+  // value at a clock edge even when rst_n has been low from power-up and
+  // never fell.
   logic             thresh_sync;
   logic             thresh_seen;
+  logic             thresh_load;
   logic             thresh_clk;
   logic [15:1][7:0] level_thresh;
 
@@ -78,9 +83,11 @@ module vid_in (
       thresh_seen <= thresh_sync;
   end
 
+  assign thresh_load = (thresh_sync ^ thresh_seen) | ~rst_n;
+
   clk_gate u_thresh_gate (
     .clk        (clk),
-    .enable     (thresh_sync ^ thresh_seen),
+    .enable     (thresh_load),
     .test_enable(scan_en),
     .gated_clk  (thresh_clk)
   );
@@ -103,6 +110,7 @@ module vid_in (
 
   // grant
   logic grant_sync;
+  logic grant_ready;
 
   sync_bit u_grant_sync (
     .clk  (clk),
@@ -110,6 +118,18 @@ module vid_in (
     .d    (grant_toggle),
     .q    (grant_sync)
   );
+
+  assign grant_ready = grant_sync ^ take_toggle;
+
+  // We stay in reset, ignoring every beat, until the first grant after the
+  // reset has arrived. A spoke that starts earlier would otherwise be counted
+  // as dropped although no half could have been granted yet.
+  always_ff @(posedge clk or negedge vid_rst_n) begin
+    if (!vid_rst_n)
+      running <= 1'b0;
+    else if (grant_ready)
+      running <= 1'b1;
+  end
 
   // beat decode
   typedef enum logic [1:0] {
@@ -130,16 +150,13 @@ module vid_in (
   logic header0;
   logic header1;
   logic sample;
-  logic grant_ready;
   logic spare;
   logic end_at_header;
   logic end_at_limit;
 
-  assign header0 = beat_valid & beat_start;
+  assign header0 = beat_valid & beat_start & (running | grant_ready);
   assign header1 = beat_valid & ~beat_start & (phase == HEADER);
   assign sample  = beat_valid & ~beat_start & (phase == BODY);
-
-  assign grant_ready = grant_sync ^ take_toggle;
 
   // A spoke that kept no sample leaves its half with us for the next one.
   assign spare = own_valid & (~writing | (count == 12'd0));

@@ -18,6 +18,7 @@ module wedge_setup (
 
   input  logic               spoke_valid,
   output logic               spoke_ready,
+  output logic               spoke_discard,
   input  logic               spoke_half,
   input  logic [12:0]        spoke_azimuth,
   input  logic [11:0]        spoke_count,
@@ -78,12 +79,16 @@ module wedge_setup (
   logic [10:0] spp_fan;
   logic        tail;
 
-  // step rule
+  // Step rule. While drawing is off, every spoke offered is discarded at
+  // once, whatever the state, and the next drawn spoke counts as a first one.
+  logic        drawing;
   logic        accept;
   logic [12:0] step;
   logic        rule;
 
-  assign spoke_ready = state == IDLE && raster_en && clear_done && !raster_rst;
+  assign drawing = raster_en && clear_done;
+  assign spoke_ready = state == IDLE && drawing && !raster_rst;
+  assign spoke_discard = !drawing;
   assign accept = spoke_valid && spoke_ready;
   assign step = spoke_azimuth - prev_azimuth;
   assign rule = first_spoke || step == 13'd0 || step > {5'd0, max_step};
@@ -97,7 +102,7 @@ module wedge_setup (
     end else begin
       step_rule_pulse <= accept && rule;
       fan_claim <= accept;
-      if (raster_rst) begin
+      if (raster_rst || (spoke_valid && spoke_discard)) begin
         first_spoke <= 1'b1;
       end else if (accept) begin
         first_spoke <= 1'b0;

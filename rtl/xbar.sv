@@ -230,9 +230,9 @@ module xbar #(
   end
 
   // one scan-out read returns per cycle at most, no bank gets more than RANKS blocks a step
-  assert property (@(posedge clk) $onehot0(rd_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) (rd_valid & (rd_valid - 8'd1)) == 8'd0);
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) need[b] <= 3'(RANKS));
+    assert property (@(posedge clk) disable iff (!rst_n) need[b] <= 3'(RANKS));
   end
 
 endmodule
