@@ -417,8 +417,10 @@ Resets
 While a reset is held, the port behind it accepts nothing: the video
 port ignores every beat, SPI frames are ignored while ``rst_n`` is low,
 and the display shows no valid pixels while ``rst_n`` is low or until the
-clear pass has finished. ``STATUS.raster_idle`` and ``STATUS.vid_idle`` show
-when a unit has finished its reset.
+clear pass has finished. After ``rst_n`` or ``vid_reset`` ends, the video
+input ignores every beat up to the next header 0, so a spoke cut by the
+reset is neither drawn nor counted as dropped. ``STATUS.raster_idle`` and
+``STATUS.vid_idle`` show when a unit has finished its reset.
 
 The chip comes out of reset at most 100 ns after ``rst_n`` rises. Until
 then it may still act as in reset: an SPI frame whose ``spi_cs_n`` falls

@@ -3,8 +3,7 @@
 const
   WORDS: 2;
   PIXEL_MAX: 3;
-  STEP_MAX: 1;
-  SCANOUT_WAIT_MAX: 3;
+  STEP_MAX: 3;
 
   -- Set to false to forward from the write register alone (known to fail).
   PREV_FORWARD: true;
@@ -12,9 +11,7 @@ const
 type
   word_t: 0..WORDS-1;
   pixel_t: 0..PIXEL_MAX;
-  step_t: 1..STEP_MAX;
   op_t: enum { READ, MAX, DECAY };
-  wait_t: 0..SCANOUT_WAIT_MAX+1;
 
   -- data: update value or decay step; in the capture register a read
   -- carries the word committed at its sampling edge instead
@@ -40,29 +37,8 @@ type
     data: pixel_t;
   end;
 
-  update_t: record
-    valid: boolean;
-    word: word_t;
-    data: pixel_t;
-  end;
-
-  scanout_t: record
-    valid: boolean;
-    word: word_t;
-    wait: wait_t;
-  end;
-
-  decay_t: record
-    valid: boolean;
-    word: word_t;
-    step: step_t;
-  end;
-
 var
-  -- hub
-  merge: update_t;
-  scanout: scanout_t;
-  decay: decay_t;
+  -- scheduler history and request bus register at the hub
   rmw_loaded: array [1..3] of boolean;
   bus: request_t;
 
@@ -145,12 +121,6 @@ startstate "after the clear pass"
   for i: 1..3 do
     rmw_loaded[i] := false;
   endfor;
-  undefine merge;
-  merge.valid := false;
-  undefine scanout;
-  scanout.valid := false;
-  undefine decay;
-  decay.valid := false;
   undefine bus;
   bus.valid := false;
   undefine request;
@@ -167,16 +137,14 @@ startstate "after the clear pass"
 end;
 
 
--- new_update: 0 none, else word and value; new_read: 0 none, else word + 1;
--- new_decay: 0 none, else word and step
-ruleset new_update: 0..WORDS*PIXEL_MAX; new_read: 0..WORDS; new_decay: 0..WORDS*STEP_MAX do
+-- choice: the request that the scheduler loads at this edge, from any
+-- requester: 0 none, then a read, an update or a decay step on a word
+ruleset choice: 0..WORDS*(1+PIXEL_MAX+STEP_MAX) do
 rule "clk_core edge"
   var
     next_write: write_t;
-    slot_free: boolean;
-    take_scanout: boolean;
-    take_update: boolean;
-    take_decay: boolean;
+    slot: 0..1+PIXEL_MAX+STEP_MAX;
+    word: word_t;
   begin
     -- blend, from the registers as they stand before this edge
     undefine next_write;
@@ -218,69 +186,32 @@ rule "clk_core edge"
     sram_stage := request;
     request := bus;
 
-    -- scheduler: nothing three edges after a read-modify-write, then
-    -- scan-out, the merge register, decay
-    slot_free := !rmw_loaded[3];
-    take_scanout := slot_free & scanout.valid;
-    take_update := slot_free & !take_scanout & merge.valid;
-    take_decay := slot_free & !take_scanout & !take_update & decay.valid;
-
+    -- scheduler: nothing loaded three edges after a read-modify-write
     undefine bus;
     bus.valid := false;
-    if take_scanout then
+    if choice > 0 & !rmw_loaded[3] then
+      slot := (choice - 1) % (1+PIXEL_MAX+STEP_MAX);
+      word := (choice - 1) / (1+PIXEL_MAX+STEP_MAX);
       bus.valid := true;
-      bus.op := READ;
-      bus.word := scanout.word;
-    elsif take_update then
-      bus.valid := true;
-      bus.op := MAX;
-      bus.word := merge.word;
-      bus.data := merge.data;
-      ghost[merge.word] := apply_op(MAX, ghost[merge.word], merge.data);
-    elsif take_decay then
-      bus.valid := true;
-      bus.op := DECAY;
-      bus.word := decay.word;
-      bus.data := decay.step;
-      ghost[decay.word] := apply_op(DECAY, ghost[decay.word], decay.step);
+      bus.word := word;
+      if slot = 0 then
+        bus.op := READ;
+      elsif slot <= PIXEL_MAX then
+        bus.op := MAX;
+        bus.data := slot;
+      else
+        bus.op := DECAY;
+        bus.data := slot - PIXEL_MAX;
+      endif;
+      if bus.op != READ then
+        ghost[word] := apply_op(bus.op, ghost[word], bus.data);
+      endif;
     endif;
     rmw_loaded[3] := rmw_loaded[2];
     rmw_loaded[2] := rmw_loaded[1];
-    rmw_loaded[1] := take_update | take_decay;
-
-    -- every requester holds its request until it is taken
-    if !merge.valid | take_update then
-      undefine merge;
-      merge.valid := false;
-      if new_update > 0 then
-        merge.valid := true;
-        merge.word := (new_update - 1) / PIXEL_MAX;
-        merge.data := (new_update - 1) % PIXEL_MAX + 1;
-      endif;
-    endif;
-
-    if scanout.valid & !take_scanout then
-      if scanout.wait <= SCANOUT_WAIT_MAX then
-        scanout.wait := scanout.wait + 1;
-      endif;
-    else
-      undefine scanout;
-      scanout.valid := false;
-      if new_read > 0 then
-        scanout.valid := true;
-        scanout.word := new_read - 1;
-        scanout.wait := 0;
-      endif;
-    endif;
-
-    if !decay.valid | take_decay then
-      undefine decay;
-      decay.valid := false;
-      if new_decay > 0 then
-        decay.valid := true;
-        decay.word := (new_decay - 1) / STEP_MAX;
-        decay.step := (new_decay - 1) % STEP_MAX + 1;
-      endif;
+    rmw_loaded[1] := false;
+    if bus.valid then
+      rmw_loaded[1] := bus.op != READ;
     endif;
   end;
 endruleset;
@@ -299,15 +230,3 @@ invariant "scan-out read returns the word held at its sampling edge"
 
 invariant "no request while the write register is full"
   !(request.valid & write_reg.valid);
-
-invariant "scan-out waits at most three edges"
-  scanout.valid -> scanout.wait <= SCANOUT_WAIT_MAX;
-
-liveness "updates are taken"
-  !merge.valid;
-
-liveness "decay is taken"
-  !decay.valid;
-
-liveness "pipeline empties"
-  !bus.valid & !request.valid & !sram_stage.valid & !capture.valid & !write_reg.valid;

@@ -1,0 +1,44 @@
+# Winnipeg-PSC: top-level targets
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+CONFIG := signoff/psc_chip.toml
+
+.PHONY: all ci check-function check-early check-floorplan cases lint signoff model clean
+
+all: place
+
+include flow/flow.mk
+-include model/murphi/model.mk
+
+# expected data from the reference model
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  -Itb $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
+	  --top-module psc_core
+
+# sign-off groups that need only the sources
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# constraints and taps on the placed database
+check-early: build/flow/place_global.odb
+	signoff run $(CONFIG) --early build/flow/place_global.odb
+
+# floorplan and scan targets, and the checker's own failure on a bad input
+check-floorplan: build/flow/place_global.odb
+	openroad -python -exit scripts/check_floorplan.py build/flow/place_global.odb flow/floorplan.cfg
+	openroad -python -exit scripts/check_floorplan.py build/flow/place_global.odb tests/cases/floorplan_bad.cfg \
+	  > build/flow/reports/check_floorplan_bad.txt 2>&1; test $$? -eq 1
+	grep -q 'FAIL  settings       bank3 pins north' build/flow/reports/check_floorplan_bad.txt
+
+ci: check-function place_global check-early check-floorplan
+
+signoff: route
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, and a second reading of the plan later added five cases. Every finding
+below was worked through a concrete case, and the plan was fixed without
+easing any requirement. The last column names the test or run that shows
+the fix. Bench tests are runs of the chip testbench ``tb/psc_chip_tb.sv``
+with the given ``test``, and rows marked "routed run" are closed only by a
+later run on the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A decay then an update on one word in consecutive cycles both read
+       9; taking the maximum with the in-flight 7 writes 9 and undoes the
+       decay. Two updates two edges apart: the first is written after the
+       second has read, and the write register then holds another word,
+       so the first is lost.
+     - serious
+     - The newest write made after the read replaces the read data, from
+       the write register or the previous-write register, then maximum or
+       decay applies.
+     - ``tests/bank`` (both sequences, latency per bank); ``make model``,
+       with the write-register-only variant failing as expected
+   * - DR-2
+     - A rasterizer reset while a fan reads half 1 never frees it, so every
+       second spoke drops; a video reset restarts at half 0 over unread
+       samples; in-flight scan-out reads were dropped.
+     - serious
+     - Half ownership in the core; ``vid_in`` asks for a half after its
+       reset; the rasterizer reset frees its half and leaves scan-out,
+       decay and the bank pipelines running.
+     - ``test=resets``
+   * - DR-3
+     - The first SPI frame after reset loses two edges to a reset
+       synchronizer; ``spi_cs_n`` rising just after the last edge clears a
+       write before the core has taken it.
+     - serious
+     - ``spi_cs_n`` high and ``rst_n`` clear the frame logic
+       asynchronously; the write commit registers are cleared by
+       ``rst_n`` only.
+     - ``test=spi`` (first frame after reset, ``spi_cs_n`` 1 ns after the
+       last edge)
+   * - DR-4
+     - An azimuth step back by one count selects the opposite fan; a jump
+       of 4,000 counts gives a 176 degree fan that overruns the spoke time.
+     - serious
+     - Step modulo 8,192; a step of 0, above ``MAX_STEP`` or the first after
+       a reset draws one count and is counted; drops decided at header 0.
+     - ``test=azimuth`` (wrap, repeat, step back, 4,097, above maximum)
+   * - DR-5
+     - A 45 degree fan has a 64 x 64 block box, 4,096 cycles for one lane
+       against 3,690; a workload at 8 samples a pixel would not show it.
+     - serious
+     - ``LANES`` is 2 or 3; the workload runs full spokes at 45 degrees to
+       the frame corner; the shortest spoke without drops is stated.
+     - ``test=workload`` (``FIGURE wedge_cycles`` below 3,690);
+       ``test=drop``
+   * - DR-6
+     - A table of sin(k x 90/2,048) cannot hold sin 90, so the heading line
+       and the other three axes draw empty or full boxes every turn.
+     - serious
+     - Entry k holds sin((k + 1/2) x 90/2,048 degrees); quadrants by
+       inverting the index and the sign.
+     - ``test=azimuth`` (codes 0, 2,048, 4,096, 6,144 and neighbours)
+   * - DR-7
+     - The first floorplan needed 1,503 um in a 1,475 um half and 3,053 um
+       in 2,950 um.
+     - serious
+     - Compact 2.85 mm L with 170 um channels and R90 line buffer and sine
+       table, derived from the macro outlines.
+     - ``scripts/check_floorplan.py``; final check in a routed run
+   * - DR-8
+     - The smallest L for the first layout left 2.6 mm2 for about
+       0.77 mm2 of cells, 29% against 53%.
+     - serious
+     - Compact L, per-bank queues at the hub, only the pipeline registers
+       in the channels; box sized from the first synthesis.
+     - utilization at the placement run in runs/;
+       ``scripts/check_floorplan.py``
+   * - DR-9
+     - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
+       gives about -0.4 ns on 1,400 inputs; negative setup was read as
+       positive.
+     - minor
+     - SRAM clocks 1.0 to 1.2 ns early, which also widens the read capture.
+     - hold at slow and fast after the clock tree, per-bank table (routed
+       run)
+   * - DR-10
+     - After ``rst_n`` the banks hold power-up data that never resolves in
+       four-state simulation; spokes before the table load use random
+       sines.
+     - minor
+     - Clear pass by the decay unit while ``disp_valid`` is low; drawing
+       enabled by the host after the load.
+     - four-state reset simulation; ``test=display`` (first frame after
+       reset)
+   * - DR-11
+     - In ``shift`` the video and SPI flops shift earlier than core flops,
+       so a chain hop into a core flop fails hold at fast and is never
+       repaired in ``func``.
+     - minor
+     - Lockup latch at each hop between clock trees.
+     - shift hold at fast (routed run); scan flush simulation
+   * - R2-1
+     - A rasterizer reset in mid-line either waits for pipelines that
+       scan-out keeps refilling, or clears a scan-out read or a decay
+       access in flight.
+     - serious
+     - Already handled: the reset clears only the raster units and the
+       merge register; ``xbar`` and ``bank_ctrl`` never see it, so scan-out
+       and decay go on.
+     - ``test=resets`` (rasterizer reset in mid-line with decay running)
+   * - R2-2
+     - At 8 samples a pixel near an axis, two lanes moving freely need
+       samples about 1,280 apart, more than one 128-sample window; wide
+       fans need the window to move inward at a new row group.
+     - serious
+     - Already handled: the lanes move in lock step, so one step spans
+       at most 16 words; the window is direct-mapped with tags and fetches
+       any missing word, inward too.
+     - ``test=azimuth`` (codes 22 to 24 at 8 samples a pixel, 39 to 55)
+   * - R2-3
+     - ``rst_n`` rising in the middle of a read frame shifts the decode by a
+       bit, and the rest of the frame can write filler to a wrong register.
+     - serious
+     - Already handled: the ``armed`` flag stays 0 until ``spi_cs_n`` has
+       been high, so the rest of that frame is ignored.
+     - ``test=spi`` (``rst_n`` released inside a read frame and a burst)
+   * - R2-4
+     - A video input reset in mid-spoke leaves the half granted to
+       ``vid_in`` listed as granted, so the buffer runs on one half and
+       every second spoke drops.
+     - serious
+     - Already handled: ``half_ctrl`` takes back a granted half during
+       ``vid_reset`` and both toggle pairs return to idle before release.
+     - ``test=resets`` (video reset in mid-spoke, twice, then both halves
+       in use)
+   * - R2-5
+     - A spoke of 1,024 samples in a half that held 2,048 is drawn to the
+       frame edge with the old spoke's samples.
+     - serious
+     - Already handled: the sample count is handed over with the azimuth,
+       the last partial word is written, and pixels at or above the count
+       are masked.
+     - ``test=drop`` (short spoke after a full one in the same half, count
+       not a multiple of 8)
+
+Model check
+-----------
+
+``make model`` runs the two Murphi models of the bank pipeline described
+in the design specification, section Model checking of the bank pipeline,
+which also lists what they leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Expected
+     - Result
+   * - pipeline
+     - no error
+     - no error, 473,040 states, about 5 s on 4 threads
+   * - pipeline with forwarding from the write register only
+     - invariant fails
+     - fails on the sequential result, two read-modify-writes on one word two edges
+       apart (DR-1 case B)
+   * - schedule
+     - no error
+     - no error, 1,193 states, under 1 s
