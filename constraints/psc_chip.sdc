@@ -99,9 +99,8 @@ if {!$shift} {
   set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks vid_clk]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks vid_clk]
 
-  # SPI to core: the write toggle through sync_bit, the held address and data
-  # that it qualifies, and spi_cs_n into its synchronizer in csr. Same bound,
-  # no hold check.
+  # SPI to core: the write toggle and the frame flag through sync_bit, and the
+  # held address and data that the toggle qualifies. Same bound, no hold check.
   set_max_delay 11.1 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 

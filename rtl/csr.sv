@@ -1,13 +1,13 @@
 // Register file. Host writes arrive from spi_if as a toggle with held address
 // and data and take effect two cycles after the toggle is synchronized. Reads
 // are a plain mux on the SPI address, with the fields that the hardware changes
-// taken from a copy that is frozen while spi_cs_n is low. The csr also owns the
+// taken from a copy that is frozen while an SPI frame runs. The csr also owns the
 // sine table port, where a host write wins over a wedge_setup read.
 module csr (
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             spi_cs_n,
+  input  logic             frame_active,
   output logic             spi_armed,
   input  logic             wr_toggle,
   input  logic [6:0]       wr_addr,
@@ -265,21 +265,36 @@ module csr (
   end
 
   // Read view. The fields that the hardware changes are copied while the
-  // synchronized spi_cs_n is high and held during a frame, so the SPI side
-  // samples stable data at the turnaround edge. The synchronizer resets to
-  // low, so a frame that runs across rst_n never counts as seen high.
-  logic        cs_n_sync;
+  // synchronized frame flag from spi_if is low and held during a frame. The
+  // flag rises at the first spi_sck edge of a frame, so the copy stops at most
+  // three core cycles (33 ns) later. The read data is loaded eight spi_sck
+  // edges (400 ns) after that first edge, at the turnaround.
+  logic        active_sync;
+  logic [1:0]  settle;
+  logic        frame_idle;
   logic [2:0]  view_status;
   logic [3:0]  view_irq_status;
   logic [15:0] view_drop_count;
   logic [15:0] view_step_count;
 
-  sync_bit u_cs_n_sync (
+  sync_bit u_active_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    (spi_cs_n),
-    .q    (cs_n_sync)
+    .d    (frame_active),
+    .q    (active_sync)
   );
+
+  // The synchronizer comes out of reset showing no frame. We wait until it
+  // holds a sample taken after reset before we arm, so that a frame which
+  // clocked bits before rst_n rose is never decoded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= 2'b00;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign frame_idle = settle[1] & ~active_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,7 +303,7 @@ module csr (
       view_irq_status <= 4'd0;
       view_drop_count <= 16'd0;
       view_step_count <= 16'd0;
-    end else if (cs_n_sync) begin
+    end else if (frame_idle) begin
       spi_armed       <= 1'b1;
       view_status     <= {vid_idle, raster_idle, clear_done};
       view_irq_status <= irq_status;

@@ -173,6 +173,7 @@ module psc_core #(
 
   // SPI and registers
   logic        spi_armed;
+  logic        spi_frame_active;
   logic        wr_toggle;
   logic [6:0]  wr_addr;
   logic [15:0] wr_data;
@@ -180,18 +181,19 @@ module psc_core #(
   logic [15:0] rd_data;
 
   spi_if u_spi_if (
-    .spi_sck  (spi_clk_mux),
-    .spi_cs_n (spi_cs_n),
-    .spi_mosi (spi_mosi),
-    .spi_miso (spi_miso),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .armed    (spi_armed),
-    .wr_toggle(wr_toggle),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .rd_addr  (rd_addr),
-    .rd_data  (rd_data)
+    .spi_sck     (spi_clk_mux),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .armed       (spi_armed),
+    .frame_active(spi_frame_active),
+    .wr_toggle   (wr_toggle),
+    .wr_addr     (wr_addr),
+    .wr_data     (wr_data),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data)
   );
 
   logic        raster_en;
@@ -221,7 +223,7 @@ module psc_core #(
   csr u_csr (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .spi_cs_n       (spi_cs_n),
+    .frame_active   (spi_frame_active),
     .spi_armed      (spi_armed),
     .wr_toggle      (wr_toggle),
     .wr_addr        (wr_addr),

@@ -12,6 +12,7 @@ module spi_if (
   input  logic        test_mode,
 
   input  logic        armed,
+  output logic        frame_active,
 
   output logic        wr_toggle,
   output logic [6:0]  wr_addr,
@@ -25,6 +26,20 @@ module spi_if (
   logic frame_rst_n;
 
   assign frame_rst_n = rst_n & (~spi_cs_n | test_mode);
+
+  // Frame flag for csr, set at the first rising edge of a frame. Only spi_cs_n
+  // clears it, because a frame that clocked bits before rst_n rose must keep
+  // it set to its end, so that csr does not arm inside that frame.
+  logic active_rst_n;
+
+  assign active_rst_n = ~spi_cs_n | test_mode;
+
+  always_ff @(posedge spi_sck or negedge active_rst_n) begin
+    if (!active_rst_n)
+      frame_active <= 1'b0;
+    else
+      frame_active <= 1'b1;
+  end
 
   // frame logic
   logic [2:0]  command_count;
