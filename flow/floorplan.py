@@ -71,14 +71,16 @@ assert len(banks) == 8 and len(sines) == 1 and len(lines) == 1, "expected eight 
 # Core box. The L is a square of side S without its northeast quarter. Each
 # half of S holds two bank rows and the channel C between them, so
 # S / 2 = 2 h + C + g / 2, where g is the gap between back-to-back and
-# side-by-side macros. S is the smallest side at which the cells fill 53% of
-# what the notch, macros and halos leave, and at least the side that gives
-# every channel its minimum width. S / 2 is kept a whole number of rows.
+# side-by-side macros. S is the side whose cells fill nearest 53% of what
+# the notch, macros and halos leave, and at least the side that gives
+# every channel its minimum width. S / 2 is kept a whole number of rows
+# (3.78 um) and of sites (0.48 um), so the core edges and the notch lie on
+# the placement grid.
 utilization = 0.53
 halo = 10.0
 gap = halo
 min_channel = 120.0
-grid = 7.56
+grid = 60.48
 
 
 def macro_boxes(side):
@@ -126,6 +128,11 @@ side_channel = 2 * (2 * bank_h + min_channel + gap / 2)
 side = math.ceil(side_channel / grid) * grid
 while cell_area / free_area(side) > utilization:
     side += grid
+# The grid step moves the utilization by about 5 points, so take the side
+# whose utilization lies nearest the target
+if side - grid >= side_channel and \
+        cell_area / free_area(side - grid) - utilization < utilization - cell_area / free_area(side):
+    side -= grid
 channel = side / 2 - 2 * bank_h - gap / 2
 boxes = macro_boxes(side)
 
@@ -177,9 +184,11 @@ tcl("remove_io_rows")
 placed = {("bank", last_index(i.getName())): i for i in banks}
 placed[("sine", 0)] = sines[0]
 placed[("line", 0)] = lines[0]
+core_right = block.getCoreArea().xMax() / block.getDbUnitsPerMicron() - origin
 for key, inst in placed.items():
-    x, y, _, _, orient = boxes[key]
-    x = math.floor(x / 0.48) * 0.48
+    x, y, w, _, orient = boxes[key]
+    # The core edge snaps to the site grid, so a macro flush with it is kept inside
+    x = math.floor(min(x, core_right - w) / 0.48) * 0.48
     inst.setOrient(orient)
     inst.setLocation(um(origin + x), um(origin + y))
     inst.setPlacementStatus("FIRM")

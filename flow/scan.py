@@ -50,12 +50,21 @@ def location(inst):
 # Clock tree of a register: the clock net is traced back through buffers,
 # inverters and the clock gate to a pad or a clock mux. Registers behind the
 # gate share the tree of its input, since func times them as one clock.
+tree_of_net = {}
+
+
 def clock_tree(inst, pin):
     net = pin_net(inst, pin)
+    if net.getId() not in tree_of_net:
+        tree_of_net[net.getId()] = trace_clock(net)
+    return tree_of_net[net.getId()]
+
+
+def trace_clock(net):
     inverted = False
     while True:
         source = driver(net)
-        assert source is not None, f"clock of {inst.getName()} has no driver"
+        assert source is not None, f"clock net {net.getName()} has no driver"
         cell = source.getInst()
         master = cell.getMaster().getName()
         if master.startswith("sg13g2_inv"):
@@ -75,12 +84,14 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType() != "CORE" or not master.isSequential():
         continue
-    if master.findMTerm("SCE") is None:
+    if master.findMTerm("SCD") is None:
         assert master.getName().endswith("gcp_1"), f"{inst.getName()} ({master.getName()}) has no scan twin"
         continue
     flops.append(inst)
 assert flops, "no scan flops in the database"
-tree = {flop: clock_tree(flop, "CLK") for flop in flops}
+tree = {}
+for flop in flops:
+    tree[flop.getId()] = clock_tree(flop, "CLK")
 trees = sorted(set(tree.values()), key=lambda name: -list(tree.values()).count(name))
 main_tree = trees[0]
 
@@ -100,13 +111,13 @@ for flop in flops:
     units.setdefault(key, []).append(flop)
 for key, members in units.items():
     members.sort(key=lambda flop: int(stage_pattern.match(flop.getName()).group(2)) if len(members) > 1 else 0)
-    assert len({tree[flop] for flop in members}) == 1, f"{key} spans two clock trees"
+    assert len({tree[flop.getId()] for flop in members}) == 1, f"{key} spans two clock trees"
 
 
 class Unit:
     def __init__(self, members):
         self.members = members
-        self.tree = tree[members[0]]
+        self.tree = tree[members[0].getId()]
         self.sync = len(members) > 1
         points = [location(flop) for flop in members]
         self.x = sum(p[0] for p in points) / len(points)
@@ -224,8 +235,8 @@ for index, order in enumerate(chains):
     rows = []
     for unit in order:
         for flop in unit.members:
-            if previous is not None and tree[previous] != tree[flop]:
-                falling = tree[previous].endswith(" inverted") or tree[flop].endswith(" inverted")
+            if previous is not None and tree[previous.getId()] != tree[flop.getId()]:
+                falling = tree[previous.getId()].endswith(" inverted") or tree[flop.getId()].endswith(" inverted")
                 if not falling:
                     latches += 1
                     latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}_{latches}")
@@ -240,13 +251,13 @@ for index, order in enumerate(chains):
                     latch.findITerm("RESET_B").connect(tie_net)
                     previous_net = odb.dbNet_create(block, f"scan_lockup_{index}_{latches}_q")
                     latch.findITerm("Q").connect(previous_net)
-                    rows.append(f"  latch    {latch.getName()}  {tree[previous]}")
-                elif tree[previous].endswith(" inverted"):
+                    rows.append(f"  latch    {latch.getName()}  {tree[previous.getId()]}")
+                elif tree[previous.getId()].endswith(" inverted"):
                     shift_length -= 1
             flop.findITerm("SCD").connect(previous_net)
             flop.findITerm("SCE").connect(scan_enable)
             shift_length += 1
-            rows.append(f"  {shift_length:5d}  {flop.getName()}  {tree[flop]}")
+            rows.append(f"  {shift_length:5d}  {flop.getName()}  {tree[flop.getId()]}")
             previous = flop
             previous_net = output_net(flop, "Q")
 
@@ -276,7 +287,7 @@ if not tie_placed:
 
 with open(os.path.join(reports, "scan_chains.txt"), "w") as report:
     report.write(f"# {len(flops)} scan flops, {synchronizers} synchronizers, {latches} lockup latches, trees: "
-                 + ", ".join(f"{name} {sum(1 for f in flops if tree[f] == name)}" for name in trees) + "\n")
+                 + ", ".join(f"{name} {sum(1 for f in flops if tree[f.getId()] == name)}" for name in trees) + "\n")
     report.write("# length is the number of shift cycles from scan_in to scan_out\n")
     report.write("\n".join(lines) + "\n")
 print("scan chains:", " ".join(str(length) for length in lengths), "cycles,", latches, "lockup latches")
