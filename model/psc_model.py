@@ -146,9 +146,11 @@ class Chip:
         self.regs = dict(RESET_VALUES)
         self.frame = np.zeros((SIZE, SIZE), dtype=np.uint8)
         self.previous = None
+        self.clear_done = False
         self.drop_count = 0
         self.step_count = 0
         self.irq_status = 0
+        self.discarded = 0
 
     # registers
 
@@ -184,6 +186,15 @@ class Chip:
 
     # video and drawing
 
+    def drawing(self):
+        return bool(self.regs[CTRL] & RASTER_EN) and self.clear_done
+
+    def finish_clear(self):
+        """The clear pass after rst_n has finished."""
+        if not self.clear_done:
+            self.clear_done = True
+            self.irq_status |= IRQ_CLEAR
+
     def spoke(self, azimuth, samples, dropped=False):
         """Apply one spoke as received; returns the fan's start azimuth or None."""
         if dropped:
@@ -193,6 +204,13 @@ class Chip:
         kept = samples[:MAX_SAMPLES]
         if not kept:
             return None
+
+        # Drawing off: the spoke is discarded and the next one drawn is a first spoke.
+        if not self.drawing():
+            self.previous = None
+            self.discarded += 1
+            return None
+
         levels = [self.level(v) for v in kept]
         return self.draw(azimuth & (TURN - 1), levels)
 
@@ -295,6 +313,10 @@ def self_check():
     chip = Chip()
     chip.table = table
     chip.write(SPP, 0x0100)
+    chip.write(CTRL, RASTER_EN)
+    chip.spoke(990, [255] * 10)
+    assert chip.discarded == 1 and chip.previous is None and chip.step_count == 0
+    chip.finish_clear()
     chip.spoke(1000, [255] * 10)
     assert chip.step_count == 1 and chip.previous == 1000
     chip.spoke(1016, [255] * 10)
@@ -303,6 +325,14 @@ def self_check():
     assert chip.step_count == 2
     chip.spoke(1033, [])
     assert chip.step_count == 2
+    chip.write(CTRL, 0)
+    chip.spoke(1034, [255] * 10)
+    chip.spoke(1035, [255] * 10)
+    assert chip.discarded == 3 and chip.step_count == 2 and chip.drop_count == 0
+    chip.write(CTRL, RASTER_EN)
+    before = chip.frame.copy()
+    assert chip.spoke(1036, [255] * 10) == 1035 and chip.step_count == 3
+    assert np.array_equal(np.maximum(before, fan_pixels(table, 0x0100, 1035, 1036, [15] * 10)), chip.frame)
     words = frame_words(chip.frame)
     assert np.array_equal(words_to_frame(words), chip.frame)
     print("model self-check passed")

@@ -264,9 +264,15 @@ module vid_in (
   // spoke that ends inside a word is flushed by writing it once more.
   logic [31:0] packed_word;
 
+  // The nibble is picked by a compare per slot, not by a variable
+  // part-select: Verilator mis-evaluates the negative-base shift that Yosys
+  // writes for the part-select, which broke every mutant run.
   always_comb begin
     packed_word = (pack_index[2:0] == 3'd0) ? 32'd0 : lb_wr_data;
-    packed_word[4*pack_index[2:0] +: 4] = pack_level;
+    for (int k = 0; k < 8; k++) begin
+      if (pack_index[2:0] == 3'(k))
+        packed_word[4*k +: 4] = pack_level;
+    end
   end
 
   always_ff @(posedge clk or negedge vid_rst_n) begin

@@ -114,7 +114,9 @@ task automatic spi_across_reset(input logic [6:0] address, input logic [15:0] da
   v_blank = 8;
 endtask
 
-task automatic pulse_rst_n(input int low_ns, input bit abort);
+// The program goes on after_ns after rst_n rises, so that the next SPI frame
+// starts exactly then.
+task automatic pulse_rst_n(input int low_ns, input bit abort, input int after_ns);
   #($urandom_range(0, 1000) / 100.0);
   rst_n = 1'b0;
   if (abort)
@@ -123,7 +125,7 @@ task automatic pulse_rst_n(input int low_ns, input bit abort);
   rst_n = 1'b1;
   h_blank = 64;
   v_blank = 8;
-  #5;
+  #(after_ns);
 endtask
 
 task automatic display_stop();
@@ -185,11 +187,12 @@ task automatic run_program();
         spi_read(word[54:48], value, command_time);
         last_read[word[54:48]] = value;
         if (word[31:16] != word[15:0])
-          $display("[%0t] register %02h reads %04h (allowed %04h..%04h under mask %04h)", $time, word[54:48], value,
-                   word[31:16], word[15:0], word[47:32]);
-        if ((value & word[47:32]) < word[31:16] || (value & word[47:32]) > word[15:0])
-          fail($sformatf("register %02h reads %04h, expected %04h..%04h under mask %04h",
-                         word[54:48], value, word[31:16], word[15:0], word[47:32]));
+          $display("[%0t] register %02h reads %04h (allowed %04h %s %04h under mask %04h)", $time, word[54:48],
+                   value, word[31:16], word[55] ? "or" : "..", word[15:0], word[47:32]);
+        if (word[55] ? (value & word[47:32]) != word[31:16] && (value & word[47:32]) != word[15:0]
+                     : (value & word[47:32]) < word[31:16] || (value & word[47:32]) > word[15:0])
+          fail($sformatf("register %02h reads %04h, expected %04h %s %04h under mask %04h", word[54:48], value,
+                         word[31:16], word[55] ? "or" : "..", word[15:0], word[47:32]));
       end
       OP_POLL:
         poll_register(word[54:48], word[47:32], word[15:0], int'(word[31:16]));
@@ -210,10 +213,13 @@ task automatic run_program();
           @(posedge clk_core);
       OP_VID_HOLD: begin
         video_release_wait = int'(word[15:8]);
+        video_release_mode = int'(word[17:16]);
+        video_release_ns = real'(word[47:32]);
+        video_release_issued = $realtime;
         video_hold = word[0];
       end
       OP_RSTN:
-        pulse_rst_n(int'(word[31:0]), word[32]);
+        pulse_rst_n(int'(word[31:0]), word[32], int'(word[47:40]));
       OP_WAIT_FRAME: begin
         if (!word[32]) begin
           frames = frame_count;
@@ -238,6 +244,8 @@ task automatic run_program();
         else
           display_start();
       end
+      OP_TEST_MODE_WRITE:
+        test_mode_write(word[38:32], word[15:0]);
       OP_SAME: begin
         spi_read(word[6:0], value, command_time);
         if (value !== last_read[word[6:0]] + word[31:16])

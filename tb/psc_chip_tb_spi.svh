@@ -1,6 +1,7 @@
 // SPI host, mode 0 at 20 MHz, bit-banged
 
 realtime spi_cs_rise_time = 0;
+realtime spi_commit_time = 0;
 logic [15:0] sine_table [0:2047];
 
 initial $readmemh("tests/cases/sine_table.hex", sine_table);
@@ -49,9 +50,12 @@ task automatic spi_write(input logic [6:0] address, input logic [15:0] data, inp
   spi_select();
   for (int i = 7; i >= 0; i--)
     spi_quiet_bit(command[i], 1'b0, "write command");
-  for (int i = 0; i < data_bits; i++)
+  for (int i = 0; i < data_bits; i++) begin
     spi_quiet_bit((i / 16) % 2 == 0 ? data[15 - i % 16] : ~data[15 - i % 16], fast_cs && i == data_bits - 1,
                   "write data");
+    if (i % 16 == 15)
+      spi_commit_time = $realtime - SPI_HALF;
+  end
   if (!fast_cs)
     spi_deselect();
 endtask
@@ -87,4 +91,24 @@ task automatic spi_table_burst(input bit fast_cs);
       spi_quiet_bit(sine_table[k][i], fast_cs && k == 2047 && i == 0, "burst data");
   if (!fast_cs)
     spi_deselect();
+endtask
+
+// In test mode the SPI tree runs on clk_core and spi_cs_n no longer clears the
+// frame, so a write is shifted in on 24 core edges with spi_cs_n high. The mode
+// changes while clk_core and spi_sck are both low, to avoid a clock glitch, and
+// spi_cs_n stays high for a while after it to clear the frame logic.
+task automatic test_mode_write(input logic [6:0] address, input logic [15:0] data);
+  logic [23:0] bits;
+  bits = {1'b0, address, data};
+  @(negedge clk_core);
+  spi_mosi = bits[23];
+  test_mode = 1'b1;
+  for (int i = 22; i >= 0; i--) begin
+    @(negedge clk_core);
+    spi_mosi = bits[i];
+  end
+  @(negedge clk_core);
+  test_mode = 1'b0;
+  spi_mosi = 1'b0;
+  spi_cs_rise_time = $realtime;
 endtask

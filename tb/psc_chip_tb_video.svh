@@ -5,11 +5,35 @@ localparam int BEAT_DONE = 32'h7FFF_FFFF;
 logic [63:0] video_queue [$];
 bit          video_hold = 1'b0;
 int          video_release_wait = 0;
+int          video_release_mode = 0;
+realtime     video_release_ns = 0;
+realtime     video_release_issued = 0;
+realtime     rst_n_rise_time = 0;
 bit          video_abort = 1'b0;
 bit          video_busy = 1'b0;
 int          video_spoke = -1;
 int          video_beat = BEAT_DONE;
 realtime     spoke_end_time [SPOKES_MAX];
+
+always @(posedge rst_n)
+  rst_n_rise_time = $realtime;
+
+// A timed release lets header 0 meet the first vid_clk rising edge at least
+// video_release_ns after the next rst_n rise (mode 1) or after the last SPI
+// write took effect (mode 2).
+function automatic bit release_due();
+  realtime sampled;
+  sampled = $realtime + VID_PERIOD / 2.0;
+  case (video_release_mode)
+    1:
+      return rst_n === 1'b1 && rst_n_rise_time > video_release_issued
+             && sampled >= rst_n_rise_time + video_release_ns;
+    2:
+      return sampled >= spi_commit_time + video_release_ns;
+    default:
+      return 1'b1;
+  endcase
+endfunction
 
 initial begin : video_source
   logic [63:0] record;
@@ -30,8 +54,9 @@ initial begin : video_source
       video_release_wait--;
       continue;
     end
-    if (video_hold || video_queue.size() == 0)
+    if (video_hold || video_queue.size() == 0 || !release_due())
       continue;
+    video_release_mode = 0;
 
     record = video_queue.pop_front();
     azimuth = int'(record[12:0]);

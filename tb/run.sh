@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-out=build/tb/chip
+out=${TB_OUT:-build/tb/chip}
 mkdir -p "$out"
 
 models=(

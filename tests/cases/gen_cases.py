@@ -31,11 +31,17 @@ OP_DISP = 0x10
 OP_STEP = 0x11
 OP_VID_HOLD = 0x12
 OP_SAME = 0x13
+OP_TEST_MODE_WRITE = 0x14
 
 SPOKE_VALID_GAPS = 1
 SPOKE_JUNK = 2
 
 WRITE_FAST_CS = 1
+
+READ_EITHER = 1
+
+RELEASE_AFTER_RST_N = 1
+RELEASE_AFTER_WRITE = 2
 
 DISP_STOP = 1
 DISP_START = 2
@@ -60,6 +66,7 @@ class Scenario:
         self.open_spoke = False
         self.pending = False
         self.step_slack = 0
+        self.deferred = []
 
     def emit(self, op, fields, note):
         assert 0 <= fields < (1 << 56)
@@ -82,7 +89,17 @@ class Scenario:
         if address == m.CTRL:
             self.display_on = bool(data & m.DISP_EN)
 
-    def read(self, address, expect=None, mask=0xFFFF, low=None, high=None):
+    def test_mode_write(self, address, data):
+        """A write shifted in on clk_core edges in test mode."""
+        self.emit(OP_TEST_MODE_WRITE, (address << 32) | data, f"test mode write 0x{address:02x} = 0x{data:04x}")
+        self.chip.write(address, data)
+
+    def read(self, address, expect=None, mask=0xFFFF, low=None, high=None, either=None):
+        if either is not None:
+            low, high = (v & mask for v in either)
+            self.emit(OP_READ, (READ_EITHER << 55) | (address << 48) | (mask << 32) | (low << 16) | high,
+                      f"read 0x{address:02x} & 0x{mask:04x} is 0x{low:04x} or 0x{high:04x}")
+            return
         if low is None:
             value = self.chip.read(address) if expect is None else expect
             low = high = value & mask
@@ -94,6 +111,8 @@ class Scenario:
     def poll(self, address, mask, value, timeout_us=2000):
         self.emit(OP_POLL, (address << 48) | (mask << 32) | (timeout_us << 16) | value,
                   f"poll 0x{address:02x} & 0x{mask:04x} == 0x{value:04x}")
+        if address == m.STATUS and mask & value & 0x0001:
+            self.chip.finish_clear()
 
     def ctrl(self, bits):
         self.write(m.CTRL, bits | (m.DISP_EN if self.display_on else 0))
@@ -125,7 +144,8 @@ class Scenario:
     # video
 
     def spoke(self, azimuth, beats=2048, seed=None, gap=0, flags=0, fate="drawn", preload=True):
-        """Queue a spoke; fate is drawn, dropped, lost (reset) or unsure (the caller models it)."""
+        """Queue a spoke; fate is drawn, dropped, lost (reset), unsure (the caller models it) or
+        deferred (modelled later by apply_deferred)."""
         if seed is None:
             seed = self.random.randrange(1, 1 << 16)
         azimuth %= m.TURN
@@ -135,16 +155,27 @@ class Scenario:
         self.emit(OP_SPOKE, (flags << 53) | (gap << 41) | (seed << 25) | (beats << 13) | azimuth,
                   f"spoke {self.spokes}: azimuth {azimuth}, {beats} samples, seed {seed}, gap {gap}, {fate}")
         samples = m.spoke_samples(seed, beats)
-        if fate == "drawn":
+        discarded = self.chip.discarded
+        if fate == "deferred":
+            self.deferred.append((azimuth, samples))
+        elif fate == "drawn":
             self.chip.spoke(azimuth, samples)
+            if self.chip.discarded != discarded:
+                self.words[-1] = (self.words[-1][0], self.words[-1][1].replace(", drawn", ", discarded"))
         elif fate == "dropped":
             self.chip.spoke(azimuth, samples, dropped=True)
         elif fate == "unsure":
             self.step_slack += 1
-        self.open_spoke = 0 < beats < m.MAX_SAMPLES and fate != "lost"
+        self.open_spoke = 0 < beats < m.MAX_SAMPLES and fate not in ("lost", "deferred")
         self.pending = True
         self.spokes += 1
         return self.spokes - 1, seed
+
+    def apply_deferred(self):
+        """Model the deferred spokes now, in order, for spokes that wait in the line buffer."""
+        for azimuth, samples in self.deferred:
+            self.chip.spoke(azimuth, samples)
+        self.deferred = []
 
     def terminate(self, gap=0):
         """Header beats only, which end the previous spoke; this spoke stays open with no samples."""
@@ -158,6 +189,12 @@ class Scenario:
 
     def vid_hold(self, hold, delay=0):
         self.emit(OP_VID_HOLD, (delay << 8) | int(hold), f"video hold {int(hold)} after {delay} cycles")
+
+    def vid_release(self, mode, ns):
+        """Releases the video hold: header 0 of the next spoke meets the first vid_clk edge ns after
+        the next rst_n rise or the last write."""
+        after = "the next rst_n rise" if mode == RELEASE_AFTER_RST_N else "the last write"
+        self.emit(OP_VID_HOLD, (ns << 32) | (mode << 16), f"next header 0 at least {ns} ns after {after}")
 
     def wait_idle(self):
         self.emit(OP_WAIT_IDLE, 0, "video sent, raster idle")
@@ -198,8 +235,11 @@ class Scenario:
 
     # resets
 
-    def rst_n(self, ns=1000, abort=False):
-        self.emit(OP_RSTN, (int(abort) << 32) | ns, f"rst_n low {ns} ns" + (", video cut" if abort else ""))
+    def rst_n(self, ns=1000, abort=False, after=100):
+        """The program goes on `after` ns after rst_n rises; 100 ns is the end of the reset window."""
+        assert after < 256
+        self.emit(OP_RSTN, (after << 40) | (int(abort) << 32) | ns,
+                  f"rst_n low {ns} ns, on {after} ns after it rises" + (", video cut" if abort else ""))
         self.chip.reset()
         self.step_slack = 0
         self.open_spoke = False
@@ -211,7 +251,6 @@ class Scenario:
         """Reset and the first settings, used at the start of every run."""
         self.rst_n(1000)
         self.poll(m.STATUS, 0x0001, 0x0001)
-        self.chip.irq_status |= m.IRQ_CLEAR
         self.write(m.H_BLANK, 16)
         self.write(m.V_BLANK, 1)
         if spp != 0x0400:
@@ -255,8 +294,8 @@ def workload():
 
 def spi():
     sc = Scenario("spi", seed=12)
-    sc.step("first frame after rst_n, cs_n rising 1 ns after the last edge")
-    sc.rst_n(1000)
+    sc.step("first frame 100 ns after rst_n rises, cs_n rising 1 ns after the last edge")
+    sc.rst_n(1000, after=100)
     sc.write(m.IRQ_ENABLE, 0x0005, fast_cs=True)
     sc.read(m.IRQ_ENABLE, 0x0005)
 
@@ -275,7 +314,6 @@ def spi():
 
     sc.step("clear pass")
     sc.poll(m.STATUS, 0x0001, 0x0001)
-    sc.chip.irq_status |= m.IRQ_CLEAR
     sc.read(m.IRQ_STATUS, m.IRQ_CLEAR, mask=0x000F)
     sc.irq()
     sc.write(m.IRQ_ENABLE, m.IRQ_CLEAR)
@@ -298,6 +336,11 @@ def spi():
     sc.write(m.SINE_ADDR, 0x0ABC)
     sc.read(m.SINE_ADDR)
 
+    sc.step("a write clocked by clk_core in test mode")
+    sc.test_mode_write(m.DECAY, 0x0A5C)
+    sc.read(m.DECAY)
+    sc.write(m.DECAY, 0x0000)
+
     sc.step("groups, short and long frames")
     sc.write(m.MAX_STEP, 0x0033, bits=12)
     sc.read(m.MAX_STEP)
@@ -318,9 +361,21 @@ def spi():
     sc.write(m.IRQ_ENABLE, 0x0003)
     sc.read(m.IRQ_ENABLE, 0x0003)
 
+    sc.step("frames that start 5 ns after rst_n rises, then one at 100 ns")
+    sc.rst_n(1000, after=5)
+    sc.write(m.IRQ_ENABLE, 0x0008, model=False)
+    sc.read(m.IRQ_ENABLE, either=(0x0000, 0x0008))
+    sc.read(m.SPP, 0x0400)
+    sc.rst_n(1000, after=5)
+    sc.read(m.ID, either=(0x0000, m.CHIP_ID))
+    sc.read(m.CTRL, 0)
+    sc.rst_n(1000, after=100)
+    sc.read(m.ID, m.CHIP_ID)
+    sc.write(m.IRQ_ENABLE, 0x0003)
+    sc.read(m.IRQ_ENABLE, 0x0003)
+
     sc.step("burst table load and spokes drawn from it")
     sc.poll(m.STATUS, 0x0001, 0x0001)
-    sc.chip.irq_status |= m.IRQ_CLEAR
     sc.write(m.H_BLANK, 16)
     sc.write(m.V_BLANK, 1)
     sc.load_table(fast_cs=True)
@@ -358,6 +413,59 @@ def azimuth():
     sc.irq()
     sc.write(m.IRQ_STATUS, m.IRQ_STEP)
     sc.irq()
+
+    sc.step("drawing off: a wide fan is finished, later spokes are discarded")
+    sc.spoke(984, beats=300, gap=3000)
+    sc.spoke(1000, beats=2048, gap=3000)
+    sc.vid_wait()
+    sc.delay(1000)
+    sc.ctrl(0)
+    sc.read(m.STATUS, 0x0000, mask=0x0002)
+    sc.poll(m.STATUS, 0x0002, 0x0002)
+    for a in (1001, 1002, 1200, 6000, 1201):
+        sc.spoke(a, beats=300, gap=300, preload=False)
+    sc.terminate(gap=300)
+    sc.vid_wait()
+    sc.delay(2000)
+    sc.read(m.DROP_COUNT, 0)
+    sc.read(m.STEP_COUNT)
+    sc.read(m.STATUS, 0x0002, mask=0x0002)
+    sc.ctrl(BASE_CTRL)
+    sc.spoke(1003, beats=300, gap=300)
+    sc.spoke(1004, beats=300, gap=3000)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.read(m.DROP_COUNT, 0)
+
+    sc.step("table entries that put pixel centres one unit outside the fan and on its edge")
+    sc.spoke(900, beats=300, gap=3000)
+    sc.load_entries([1022, 1023])
+    sc.write(m.SINE_ADDR, 1024)
+    sc.write(m.SINE_DATA, sc.standard_table[1023] + 1)
+    # sample 0 must reach the top threshold, so that the pixel would show if drawn
+    bright = [seed for seed in range(1, 1 << 16) if m.sample_value(0, seed) >= 240]
+    for index, a in enumerate((1023, 3071, 5119, 7167)):
+        sc.spoke(a, beats=300, seed=bright[index], gap=3000, preload=False)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
+    # Entries that put pixel centres exactly on the edge of the fan (E_a = 0, covered), one
+    # of them at x mod 4 = 2 for every y mod 4 in rows of both lanes.
+    edge_cases = ((335, 16675, 63365, 9), (372, 18490, 62866, 8), (419, 20723, 62169, 7),
+                  (478, 23525, 61165, 6), (556, 27115, 59653, 6), (661, 31825, 57285, 5),
+                  (808, 38090, 53326, 4), (1743, 63735, 15175, 10), (1343, 56195, 33717, 2),
+                  (1790, 64260, 12852, 2))
+    for a, sine_value, cosine_value, sample in edge_cases:
+        bright = next(seed for seed in range(1, 1 << 16) if m.sample_value(sample, seed) >= 240)
+        sc.load_entries([a, a - 1])
+        sc.write(m.SINE_ADDR, a)
+        sc.write(m.SINE_DATA, sine_value)
+        sc.write(m.SINE_ADDR, 2047 - a)
+        sc.write(m.SINE_DATA, cosine_value)
+        sc.spoke(a, beats=300, seed=bright, gap=3000, preload=False)
+        sc.terminate(gap=3000)
+        sc.wait_idle()
+    sc.read(m.STEP_COUNT)
 
     sc.step("MAX_STEP 255 and 0")
     sc.write(m.MAX_STEP, 0x00FF)
@@ -460,6 +568,13 @@ def window():
         sc.spoke(a, beats=1111, gap=2000)
     sc.terminate(gap=3000)
     sc.wait_idle()
+
+    sc.step("a short spoke, then a long one whose walk starts at the centre")
+    sc.write(m.SPP, 0x0100)
+    for a, beats in ((4084, 100), (4100, 100), (4116, 600), (4132, 60), (4148, 100), (4164, 900)):
+        sc.spoke(a, beats=beats, gap=300)
+    sc.terminate(gap=3000)
+    sc.wait_idle()
     sc.read(m.STEP_COUNT)
     sc.check_frame()
     sc.finish()
@@ -504,10 +619,23 @@ def resets():
         sc.terminate(gap=3000)
         sc.wait_idle()
     sc.read(m.STEP_COUNT)
-    # a spoke that meets no grant yet is dropped and counted, which the
-    # specification allows until vid_idle shows the reset finished
-    sc.read(m.DROP_COUNT, low=drops, high=drops + 5)
-    sc.emit(OP_READ, (m.DROP_COUNT << 48) | (0xFFFF << 32) | (0 << 16) | 0xFFFF, "resynchronise DROP_COUNT")
+    sc.read(m.DROP_COUNT, drops)
+
+    sc.step("header 0 exactly 50 vid_clk cycles after the write that ends a video reset")
+    for index in range(3):
+        a = 2060 + 10 * index
+        sc.spoke(a - 1)
+        sc.wait_idle()
+        sc.vid_hold(True)
+        sc.spoke(a, beats=300)
+        sc.ctrl(run | m.VID_RESET)
+        sc.ctrl(run)
+        sc.vid_release(RELEASE_AFTER_WRITE, 1000)
+        sc.terminate(gap=3000)
+        sc.wait_idle()
+    sc.read(m.STEP_COUNT)
+    sc.read(m.DROP_COUNT, drops)
+
     sc.step("a spoke as soon as vid_idle shows the video reset finished")
     sc.spoke(2099)
     sc.wait_idle()
@@ -543,6 +671,27 @@ def resets():
     sc.poll(m.STATUS, 0x0002, 0x0002)
     sc.spoke(3000, seed=seed)
     sc.wait_idle()
+
+    sc.step("two spokes wait in the line buffer across a rasterizer reset")
+    sc.spoke(3283, beats=300, gap=3000)
+    sc.wait_idle()
+    seed = rnd.randrange(1, 1 << 16)
+    sc.spoke(3299, seed=seed, fate="unsure")
+    sc.spoke(3400, beats=20, fate="deferred")
+    sc.terminate()
+    sc.vid_wait()
+    sc.read(m.STATUS, 0x0000, mask=0x0002)
+    sc.ctrl(run | m.RASTER_RESET)
+    sc.spoke(3401, beats=20, fate="deferred")
+    sc.terminate()
+    sc.vid_wait()
+    sc.delay(1000)
+    sc.ctrl(run)
+    sc.apply_deferred()
+    sc.spoke(3283, beats=300, gap=3000)
+    sc.spoke(3299, seed=seed)
+    sc.wait_idle()
+    sc.read(m.STEP_COUNT, low=0, high=0xFFFF)
 
     sc.step("resets across the spoke handover")
     for index, offset in enumerate((-3, -1, 0, 1, 2, 4)):
@@ -584,7 +733,6 @@ def resets():
     sc.rst_n(1000)
     sc.read(m.CTRL, 0)
     sc.poll(m.STATUS, 0x0001, 0x0001)
-    sc.chip.irq_status |= m.IRQ_CLEAR
     sc.write(m.H_BLANK, 16)
     sc.write(m.V_BLANK, 1)
     sc.display_on = True
@@ -596,32 +744,62 @@ def resets():
     sc.read(m.STEP_COUNT, 1)
     sc.read(m.DROP_COUNT, 0)
 
-    sc.step("rst_n in mid-spoke, mid-fan and mid-scan-out, then access at once")
+    sc.step("rst_n in mid-spoke, mid-fan and mid-scan-out, then a frame and a spoke 5 ns after")
     sc.spoke(5500)
     last, _ = sc.spoke(5501, fate="lost")
     sc.vid_at(last, 700 + rnd.randrange(300))
+    # Held spokes go out after rst_n, where drawing is off; the model never sees them.
     sc.vid_hold(True)
-    seed = rnd.randrange(1, 1 << 16)
-    sc.spoke(6000, beats=300, seed=seed, fate="unsure")
-    sc.rst_n(1000, abort=True)
-    sc.vid_hold(False)
-    sc.write(m.IRQ_ENABLE, m.IRQ_CLEAR, fast_cs=True)
-    sc.read(m.IRQ_ENABLE, m.IRQ_CLEAR)
+    sc.spoke(5600, beats=300, fate="lost")
+    sc.vid_release(RELEASE_AFTER_RST_N, 5)
+    sc.rst_n(1000, abort=True, after=5)
+    sc.write(m.IRQ_ENABLE, m.IRQ_DROP, model=False)
+    for a in (5601, 5602, 5603):
+        sc.spoke(a, beats=300, preload=False)
+    sc.terminate()
+    sc.vid_wait()
+    sc.read(m.IRQ_ENABLE, either=(0, m.IRQ_DROP))
+    sc.write(m.IRQ_ENABLE, m.IRQ_DROP)
+    sc.delay(1000)
+    sc.read(m.DROP_COUNT, 0)
+    sc.read(m.IRQ_STATUS, 0, mask=m.IRQ_DROP)
+    sc.read(m.STEP_COUNT, 0)
+    sc.irq()
+
+    sc.step("rst_n again, then a frame and a spoke 100 ns after it rises")
+    sc.vid_hold(True)
+    for a in (5700, 5701, 5702):
+        sc.spoke(a, beats=300, fate="lost")
+    sc.vid_release(RELEASE_AFTER_RST_N, 100)
+    sc.rst_n(1000, after=100)
+    sc.write(m.IRQ_ENABLE, m.IRQ_DROP | m.IRQ_CLEAR, fast_cs=True)
+    sc.read(m.IRQ_ENABLE, m.IRQ_DROP | m.IRQ_CLEAR)
     sc.read(m.SPP, 0x0400)
     sc.read(m.CTRL, 0)
+
+    sc.step("spokes before the clear pass has finished are discarded")
+    sc.ctrl(run)
+    seed = rnd.randrange(1, 1 << 16)
+    for a in (5800, 5801, 5802):
+        sc.spoke(a, beats=300, preload=False)
+    sc.terminate()
+    sc.vid_wait()
+    sc.read(m.STATUS, 0x0000, mask=0x0001)
     sc.read(m.DROP_COUNT, 0)
+    sc.read(m.STEP_COUNT, 0)
     sc.poll(m.STATUS, 0x0001, 0x0001)
-    sc.chip.irq_status |= m.IRQ_CLEAR
     sc.irq()
     sc.write(m.H_BLANK, 16)
     sc.write(m.V_BLANK, 1)
-    sc.load_entries([6000, 5999])
+    sc.load_entries([6000, 5999, 6001])
     sc.display_on = True
     sc.ctrl(run)
-    sc.spoke(6000, beats=300, seed=seed)
+    sc.spoke(6000, beats=300, seed=seed, gap=10)
+    sc.spoke(6001, beats=300)
     sc.terminate(gap=10)
     sc.wait_idle()
-    sc.read(m.STEP_COUNT)
+    sc.read(m.STEP_COUNT, 1)
+    sc.read(m.DROP_COUNT, 0)
     sc.check_frame()
     sc.finish()
 
