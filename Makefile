@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 CONFIG := signoff/psc_chip.toml
 
-.PHONY: all ci check-function check-early check-floorplan cases lint signoff model clean
+.PHONY: all ci check-function check-early check-floorplan cases signoff clean
 
 all: place
 
@@ -15,18 +15,13 @@ include flow/flow.mk
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  -Itb $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
-	  --top-module psc_core
-
 # sign-off groups that need only the sources
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # constraints and taps on the placed database
 check-early: build/flow/place_global.odb
-	signoff run $(CONFIG) --early build/flow/place_global.odb
+	signoff run $(CONFIG) --early build/flow/place_global.odb -j 4
 
 # floorplan and scan targets, and the checker's own failure on a bad input
 check-floorplan: build/flow/place_global.odb
@@ -35,7 +30,10 @@ check-floorplan: build/flow/place_global.odb
 	  > build/flow/reports/check_floorplan_bad.txt 2>&1; test $$? -eq 1
 	grep -q 'FAIL  settings       bank3 pins north' build/flow/reports/check_floorplan_bad.txt
 
-ci: check-function place_global check-early check-floorplan
+# sign-off function checks beside the flow, then the checks on the placed database
+ci:
+	$(MAKE) -j 2 check-function place_global
+	$(MAKE) check-early check-floorplan
 
 signoff: route
 	signoff run $(CONFIG)

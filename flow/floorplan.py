@@ -1,4 +1,4 @@
-# Floorplan of psc_chip: L-shaped core, pad ring, SRAM rows, bank regions, scan flops and grid
+# Floorplan of psc_chip: L-shaped core, pad ring, SRAM rows, scan flops and grid
 import csv
 import math
 import os
@@ -205,10 +205,11 @@ for layer in tech.getLayers():
     if layer.getType() == "ROUTING":
         odb.dbObstruction_create(block, layer, *notch)
 
-# Bank controllers, each held in front of its bank's pins. A region is as
-# wide as the bank and deep enough for its cells at 60% density, so that the
-# middle of the channel stays free for the bus repeaters. The box keeps to
-# whole rows and sites, or the legalizer cannot fill it.
+# Bank controllers. The plan holds each one in a placement region in front
+# of its bank's pins. With regions the legalizer could not place the
+# controllers' cells (DPL-0017, see runs/place_regions.rst), so for now the
+# controllers are placed by connectivity alone, and the report gives the
+# depth that a region would need.
 controller_density = 0.6
 controllers = {b: [] for b in range(8)}
 for inst in block.getInsts():
@@ -221,20 +222,7 @@ for b, members in controllers.items():
     area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in members) / dbu**2
     x, y, w, h, orient = boxes[("bank", b)]
     depth = min(channel / 2 - halo, area / controller_density / w)
-    depth = math.ceil(depth / 3.78) * 3.78
-    region_depths[b] = depth
-    if orient == "MX":
-        box = (x, y + h + halo, x + w, y + h + halo + depth)
-    else:
-        box = (x, y - halo - depth, x + w, y - halo)
-    box = (math.ceil(box[0] / 0.48) * 0.48, math.ceil(box[1] / 3.78) * 3.78,
-           math.floor(box[2] / 0.48) * 0.48, math.floor(box[3] / 3.78) * 3.78)
-    region = odb.dbRegion_create(block, f"bank_ctrl{b}")
-    region.setRegionType("INCLUSIVE")
-    odb.dbBox_create(region, *(um(origin + v) for v in box))
-    group = odb.dbGroup_create(region, f"bank_ctrl{b}")
-    for inst in members:
-        group.addInst(inst)
+    region_depths[b] = math.ceil(depth / 3.78) * 3.78
 
 # Power grid
 tcl("source flow/pdn.tcl")
@@ -252,6 +240,6 @@ with open(os.path.join(reports, "floorplan.txt"), "w") as report:
     report.write(f"utilization, free area   {100 * cell_area / free_area(side):12.1f} %\n")
     report.write(f"utilization, row area    {100 * cell_area / row_area:12.1f} %\n")
     for b in range(8):
-        report.write(f"bank_ctrl{b} region: {len(controllers[b])} cells, {region_depths[b]:.2f} um deep\n")
+        report.write(f"bank_ctrl{b}: {len(controllers[b])} cells, a region would be {region_depths[b]:.2f} um deep\n")
 
 odb.write_db(db, os.path.join(out, "floorplan.odb"))

@@ -4,8 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-# The stand-in clock is used only until the chip constraints exist
-FLOW_SDC ?= $(firstword $(wildcard constraints/psc_chip.sdc) $(FLOW_OUT)/clk_core.sdc)
+# The flow reads the common constraints, with scan_en and test_mode free
+FLOW_SDC ?= constraints/psc_chip.sdc
 export FLOW_OUT FLOW_HOME FLOW_SDC
 
 FLOW_LOGS := $(FLOW_OUT)/logs
@@ -19,10 +19,6 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 place_global: $(FLOW_OUT)/place_global.odb
 place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/reports/place.png
 
-$(FLOW_OUT)/clk_core.sdc:
-	mkdir -p $(@D)
-	echo 'create_clock -name clk_core -period 11.111 [get_ports clk_core]' > $@
-
 $(FLOW_OUT)/synth.v: $(RTL_FILES) flow/synth.tcl flow/flow.mk
 	mkdir -p $(FLOW_LOGS) $(FLOW_OUT)/reports
 	TMPDIR=/tmp yosys -c flow/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
@@ -34,9 +30,31 @@ $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SDC) doc/pad_list.csv flow
 $(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/floorplan.odb flow/place_global.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/place_global.tcl > $(FLOW_LOGS)/place_global.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/place_global.log; exit 1; }
 
-$(FLOW_OUT)/place.odb: $(FLOW_OUT)/place_global.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/scan.odb flow/place.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/place.log; exit 1; }
 
 $(FLOW_OUT)/reports/place.png: $(FLOW_OUT)/place.odb flow/image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/image.py -rd layout=$(FLOW_OUT)/place.def -rd picture=$@ \
 	  > $(FLOW_LOGS)/image.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/image.log; exit 1; }
+
+# Back end: scan stitching, clock tree, routing and GDS
+.PHONY: scan cts route final
+
+scan: $(FLOW_OUT)/scan.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/route.odb
+final: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place_global.odb flow/scan.py $(FLOW_COMMON)
+	$(OPENROAD) -python -exit flow/scan.py > $(FLOW_LOGS)/scan.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/scan.log; exit 1; }
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/cts.log; exit 1; }
+
+# route.tcl also writes final.odb, final.def, final.v and final.spef
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route.log; exit 1; }
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/gds.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }

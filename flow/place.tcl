@@ -15,14 +15,13 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design
 
-# Cells that the global placer left over a macro edge or beside the notch
-# may lie more than the default 100 rows from a free row.
-detailed_placement -max_displacement {1500 300}
+# Legalize
+detailed_placement
 
 # Setup at the slow corner, with the fast corner loaded
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
-detailed_placement -max_displacement {1500 300}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

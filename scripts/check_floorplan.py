@@ -280,6 +280,29 @@ for inst in macros:
            f"{'facing' if facing else 'not facing'} {CHANNEL_DEPTH:g} um of free core")
 report(found == set(PIN_EDGES), "macros", f"{len(found)} SRAMs found, missing {sorted(set(PIN_EDGES) - found)}")
 
+# macros legal: placed and fixed, on the manufacturing grid, apart from each other
+grid_step = max(1, int(round(tech.getManufacturingGrid()))) if tech.hasManufacturingGrid() else 1
+for inst in macros:
+    box = boxes[inst.getName()]
+    status = inst.getPlacementStatus()
+    on_grid = box[0] % grid_step == 0 and box[1] % grid_step == 0
+    apart = not any(overlap(box, other) for name, other in boxes.items() if name != inst.getName())
+    report(status in ("FIRM", "LOCKED", "FIXED", "COVER") and on_grid and apart, "macros",
+           f"{inst.getName()} {status}, {'on' if on_grid else 'off'} the {grid_step} dbu grid, "
+           f"{'apart from' if apart else 'overlapping'} the other macros")
+
+# supplies: every power and ground pin of every instance is on a supply net of its kind
+loose = []
+for inst in block.getInsts():
+    for pin in inst.getITerms():
+        kind = pin.getSigType()
+        if kind not in ("POWER", "GROUND"):
+            continue
+        net = pin.getNet()
+        if net is None or not net.isSpecial() or net.getSigType() != kind:
+            loose.append(f"{inst.getName()}/{pin.getMTerm().getName()}")
+report(not loose, "supplies", f"{len(loose)} supply pins unconnected or on a net of the wrong kind {loose[:3]}")
+
 # routing layers
 levels = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
 if min_layer not in levels or max_layer not in levels or levels[min_layer] >= levels[max_layer]:
