@@ -2,12 +2,16 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in
-it, and a second reading of the plan later added five cases. Every finding
-below was worked through a concrete case, and the plan was fixed without
-easing any requirement. The last column names the test or run that shows
-the fix. Bench tests are runs of the chip testbench ``tb/psc_chip_tb.sv``
-with the given ``test``, and rows marked "routed run" are closed only by a
-later run on the routed database.
+it (DR-1 to DR-11), and a second reading of the plan later added five cases
+(R2-1 to R2-5). Every finding was worked through a concrete case, and the
+plan was fixed without easing any requirement. Work on the design then
+found four faults of its own in the bench runs, the timing analysis and the
+first placement (D-1 to D-4).
+
+The last column names the test or run that covers each row, and "open"
+marks a check that has not been run yet. Bench tests are runs of the chip
+testbench ``tb/psc_chip_tb.sv`` with the given ``test``. All seven bench
+runs pass at commit 9d3a453.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +32,9 @@ later run on the routed database.
      - The newest write made after the read replaces the read data, from
        the write register or the previous-write register, then maximum or
        decay applies.
-     - ``tests/bank`` (both sequences, latency per bank); ``make model``,
-       with the write-register-only variant failing as expected
+     - ``tests/bank`` directed bench (both sequences and the latency,
+       passes for every bank); ``make model``, with the
+       write-register-only variant failing as expected
    * - DR-2
      - A rasterizer reset while a fan reads half 1 never frees it, so every
        second spoke drops; a video reset restarts at half 0 over unread
@@ -47,8 +52,8 @@ later run on the routed database.
      - ``spi_cs_n`` high and ``rst_n`` clear the frame logic
        asynchronously; the write commit registers are cleared by
        ``rst_n`` only.
-     - ``test=spi`` (first frame after reset, ``spi_cs_n`` 1 ns after the
-       last edge)
+     - ``test=spi`` and ``test=resets`` (first frame exactly 100 ns after
+       ``rst_n`` rises, ``spi_cs_n`` rising 1 ns after the last edge)
    * - DR-4
      - An azimuth step back by one count selects the opposite fan; a jump
        of 4,000 counts gives a 176 degree fan that overruns the spoke time.
@@ -62,8 +67,7 @@ later run on the routed database.
      - serious
      - ``LANES`` is 2 or 3; the workload runs full spokes at 45 degrees to
        the frame corner; the shortest spoke without drops is stated.
-     - ``test=workload`` (``FIGURE wedge_cycles`` below 3,690);
-       ``test=drop``
+     - ``test=workload``: ``FIGURE wedge_cycles`` 2,341 of 3,690
    * - DR-6
      - A table of sin(k x 90/2,048) cannot hold sin 90, so the heading line
        and the other three axes draw empty or full boxes every turn.
@@ -75,25 +79,27 @@ later run on the routed database.
      - The first floorplan needed 1,503 um in a 1,475 um half and 3,053 um
        in 2,950 um.
      - serious
-     - Compact 2.85 mm L with 170 um channels and R90 line buffer and sine
-       table, derived from the macro outlines.
-     - ``scripts/check_floorplan.py``; final check in a routed run
+     - Compact L with the line buffer and sine table R90 on the west
+       edge, derived from the macro outlines and sized from the first
+       synthesis (3.024 mm box, 253.6 um channels).
+     - floorplan check (``scripts/check_floorplan.py``) passes at global
+       placement, commit 45d9a3c; the check on the routed design is open
    * - DR-8
      - The smallest L for the first layout left 2.6 mm2 for about
        0.77 mm2 of cells, 29% against 53%.
      - serious
      - Compact L, per-bank queues at the hub, only the pipeline registers
        in the channels; box sized from the first synthesis.
-     - utilization at the placement run in runs/;
-       ``scripts/check_floorplan.py``
+     - starting utilization 54.4% against 53%; the 60.48 um step of the
+       box moves it by about 5 points, and the nearest step was taken
    * - DR-9
      - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
        gives about -0.4 ns on 1,400 inputs; negative setup was read as
        positive.
      - minor
      - SRAM clocks 1.0 to 1.2 ns early, which also widens the read capture.
-     - hold at slow and fast after the clock tree, per-bank table (routed
-       run)
+     - hold at slow and fast after the clock tree, and the per-bank
+       table; open, needs the clock tree and routing
    * - DR-10
      - After ``rst_n`` the banks hold power-up data that never resolves in
        four-state simulation; spokes before the table load use random
@@ -101,15 +107,16 @@ later run on the routed database.
      - minor
      - Clear pass by the decay unit while ``disp_valid`` is low; drawing
        enabled by the host after the load.
-     - four-state reset simulation; ``test=display`` (first frame after
-       reset)
+     - ``test=display`` (first frame after reset); the four-state reset
+       simulation is open, not yet written
    * - DR-11
      - In ``shift`` the video and SPI flops shift earlier than core flops,
        so a chain hop into a core flop fails hold at fast and is never
        repaired in ``func``.
      - minor
      - Lockup latch at each hop between clock trees.
-     - shift hold at fast (routed run); scan flush simulation
+     - shift hold at fast and the scan flush simulation; open, needs the
+       clock tree and routing
    * - R2-1
      - A rasterizer reset in mid-line either waits for pipelines that
        scan-out keeps refilling, or clears a scan-out read or a decay
@@ -118,7 +125,8 @@ later run on the routed database.
      - Already handled: the reset clears only the raster units and the
        merge register; ``xbar`` and ``bank_ctrl`` never see it, so scan-out
        and decay go on.
-     - ``test=resets`` (rasterizer reset in mid-line with decay running)
+     - ``test=resets`` (rasterizer reset in mid-fan, scan-out checked
+       unaffected)
    * - R2-2
      - At 8 samples a pixel near an axis, two lanes moving freely need
        samples about 1,280 apart, more than one 128-sample window; wide
@@ -127,14 +135,17 @@ later run on the routed database.
      - Already handled: the lanes move in lock step, so one step spans
        at most 16 words; the window is direct-mapped with tags and fetches
        any missing word, inward too.
-     - ``test=azimuth`` (codes 22 to 24 at 8 samples a pixel, 39 to 55)
+     - ``test=window``
    * - R2-3
      - ``rst_n`` rising in the middle of a read frame shifts the decode by a
        bit, and the rest of the frame can write filler to a wrong register.
      - serious
-     - Already handled: the ``armed`` flag stays 0 until ``spi_cs_n`` has
-       been high, so the rest of that frame is ignored.
-     - ``test=spi`` (``rst_n`` released inside a read frame and a burst)
+     - Already handled: the SPI port is armed only once the synchronized
+       frame flag reads low after reset, and the flag stays set to the
+       end of a frame that was running, so the rest of that frame is
+       ignored.
+     - ``test=spi`` and ``test=resets`` (a frame running across ``rst_n``
+       is ignored)
    * - R2-4
      - A video input reset in mid-spoke leaves the half granted to
        ``vid_in`` listed as granted, so the buffer runs on one half and
@@ -142,8 +153,8 @@ later run on the routed database.
      - serious
      - Already handled: ``half_ctrl`` takes back a granted half during
        ``vid_reset`` and both toggle pairs return to idle before release.
-     - ``test=resets`` (video reset in mid-spoke, twice, then both halves
-       in use)
+     - ``test=resets`` (both halves in use after a video reset in
+       mid-spoke)
    * - R2-5
      - A spoke of 1,024 samples in a half that held 2,048 is drawn to the
        frame edge with the old spoke's samples.
@@ -151,8 +162,39 @@ later run on the routed database.
      - Already handled: the sample count is handed over with the azimuth,
        the last partial word is written, and pixels at or above the count
        are masked.
-     - ``test=drop`` (short spoke after a full one in the same half, count
-       not a multiple of 8)
+     - ``test=drop`` (short spokes, one after a full spoke in the same
+       half with a count that is not a multiple of 8)
+   * - D-1
+     - A rasterizer reset in the cycle in which wedge setup claimed a
+       spoke cleared the sample window before it owned the half, so that
+       half was never freed and the line buffer ran on one half.
+     - serious
+     - Fixed: a rasterizer reset that meets a claim frees the claimed half.
+     - ``test=resets`` (resets across the spoke handover)
+   * - D-2
+     - The ``spi_cs_n`` pin was synchronized into the core to arm the SPI
+       port and freeze the read view. With its 20 ns input delay that path
+       could not meet the 11.1 ns crossing bound.
+     - serious
+     - Fixed: a frame flag in the ``spi_sck`` domain, set on the first
+       edge of a frame and cleared while ``spi_cs_n`` is high, crosses
+       instead. It had 10.7 ns of slack before layout.
+     - ``test=spi`` and ``test=resets``; the crossing bound at the routed
+       timing run (open)
+   * - D-3
+     - Spokes handed over while drawing was off stayed in the line buffer
+       and were drawn once drawing was enabled again, long after they
+       arrived.
+     - serious
+     - Fixed: while drawing is off, wedge setup discards every spoke
+       offered and frees its half, and the next drawn spoke takes the
+       step rule as a first spoke.
+     - ``test=resets`` (spokes before the clear pass has finished)
+   * - D-4
+     - The lane stall network fails setup by about 10 ns at placement.
+     - serious
+     - In progress.
+     - timing at placement (open)
 
 Model check
 -----------

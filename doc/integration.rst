@@ -34,6 +34,11 @@ Views handed over
      - routed length and slow-corner slack of each bank's request, write
        and return paths
 
+None of these views has been built from a routed database yet. The flow
+has been run through placement, and the clock tree, routing and the
+hand-off targets are still to come. The die is 3,870.72 um square, from a
+core box of 3,024.00 um (see the design specification, section Floorplan).
+
 Pads
 ----
 
@@ -89,9 +94,11 @@ Clocks and resets at the board
      - at most 20 MHz, mode 0, running only inside frames; 20 ns input and
        output delay budgets on the host side
    * - ``rst_n``
-     - low for at least 1 us with ``clk_core`` and ``vid_clk`` running;
-       after release the chip clears the frame (``STATUS.clear_done``)
-       and the host loads the sine table before setting ``raster_en``
+     - Low for at least 1 us with ``clk_core`` and ``vid_clk`` running.
+       The first SPI frame and the first spoke start at least 100 ns
+       after release. The chip then clears the frame
+       (``STATUS.clear_done``), and the host loads the sine table before
+       setting ``raster_en``.
 
 Every output drives up to 10 pF, and the inputs are timed as driven by a
 buffer of about the strength of sg13g2_buf_4.
@@ -115,11 +122,26 @@ and the four chains shift at up to 25 MHz from ``scan_in[3:0]`` to
 and their BIST inputs are tied inactive. The chain lengths are given by the
 scan-inserted netlist and listed in runs/.
 
-What is estimated
------------------
+What is measured, estimated and open
+------------------------------------
 
-The SRAM timing is taken from the macros' Liberty models, and their
-layout is an abstract until the GDS is merged. The cell count, utilization,
-power and the wedge time are filled in from the runs as they are made,
-and any figure not yet measured is marked so in runs/ and in the design
-specification. The README states whether the block is signed off.
+The SRAM timing is taken from the macros' Liberty models, and their layout
+is an abstract until the GDS is merged, so every SRAM figure is an
+estimate. The following are measured and given in the design
+specification: the cell count at first synthesis (67,363 cells with two
+lanes, 2.1 times the early estimate), the starting utilization (54.4%) and
+the longest fan of the sustained workload (2,341 of 3,690 core cycles),
+from which the shortest spoke served without drops follows.
+
+Still open:
+
+- Setup timing of the lane stall network, which fails at placement and is
+  being reworked.
+- The clock tree, routing, routed timing at both corners, the per-bank
+  table, power and static IR drop.
+- Placement regions that hold each bank controller in its channel. The
+  legalizer could not place the controllers in them, so for now they are
+  placed by connectivity.
+- The four-state reset simulation and the scan flush simulation.
+
+The README states whether the block is signed off.

@@ -227,10 +227,10 @@ it is then handed to the core. A half is freed once the fan of its spoke
 has read its last sample.
 
 Shortest spoke. Full 2,048-sample spokes back to back at 50 MHz take
-2,050 beats (41.0 us, 3,690 core cycles). Every fan finishes within
-``WEDGE_CYCLES_MAX`` core cycles (measured by the sustained workload, see
-the design specification), so spokes of at least ``N_MIN`` samples are
-served without drops at any azimuth and range.
+2,050 beats (41.0 us, 3,690 core cycles). Every fan finishes within W
+core cycles, measured by the sustained workload, so spokes of at least
+N_MIN samples are served without drops at any azimuth and range. Both
+figures are given in the design specification, section Wedge time.
 
 SPI
 ---
@@ -258,8 +258,8 @@ after that edge (at least 1 ns later). Bits after the last complete group
 are ignored. A frame that was already running when ``rst_n`` rose is
 ignored to its end: the chip decodes only frames that start after it has
 seen ``spi_cs_n`` high. Read data is the register's value when the command
-byte completes; counters and status are held stable for reads while
-``spi_cs_n`` is low.
+byte completes, except that counters and status are copied within 33.3 ns
+of the frame's first ``spi_sck`` edge and held to the end of the frame.
 
 Registers
 ---------
@@ -426,10 +426,12 @@ The chip comes out of reset at most 100 ns after ``rst_n`` rises. Until
 then it may still act as in reset: an SPI frame whose ``spi_cs_n`` falls
 earlier can be ignored to its end, video beats are ignored, and nothing is
 shown. A host therefore starts its first SPI frame, and the radar its first
-spoke, at least 100 ns after ``rst_n`` rises. The bound covers the reset
-and ``spi_cs_n`` synchronizers on the SPI side (under 45 ns at 90 MHz) and,
-on the video side, the reset synchronizer and the first line buffer grant
-(about 80 ns at 50 MHz).
+spoke, at least 100 ns after ``rst_n`` rises. On the SPI side the bound
+covers the core reset synchronizer and the synchronizer of the SPI frame
+flag, which takes its first sample after reset by 33.3 ns and arms the SPI
+port by 55.6 ns after ``rst_n`` rises. On the video side it covers the
+reset synchronizer and the first line buffer grant (about 80 ns at
+50 MHz).
 
 After ``rst_n`` or a video reset, the video input ignores every beat until
 the core has granted it its first line buffer half, so no spoke is dropped

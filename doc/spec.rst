@@ -17,9 +17,9 @@ pixels per display clock, and a periodic decay pass that lowers every pixel
 by a programmable step. All three share the eight single-port banks through
 a crossbar at the hub, and every bank has the same pipeline depth whatever
 its distance from the hub. The host loads the sine table and the registers
-over SPI. The chip has about 32,000 standard cells, ten SRAM macros and 64
-pads, and it is implemented flat as ``psc_chip``. What is seen at the ports
-and registers is defined in the interface specification. This page says how
+over SPI. The chip has 67,363 standard cells at first synthesis, ten SRAM
+macros and 64 pads, and it is implemented flat as ``psc_chip``. What is
+seen at the ports and registers is defined in the interface specification. This page says how
 it is built, with the floorplan and clocking, and derives the main sizes and
 margins.
 
@@ -147,21 +147,56 @@ that last write, and the core samples the handed-over fields only after the
 toggle has passed ``sync_bit``, so every word of the spoke is written at
 least two core cycles before port B can read it.
 
-Half handshake (``vid_in`` and ``half_ctrl``). ``half_ctrl`` grants a free
-half to ``vid_in`` ahead of time with a toggle and a stable half number.
-At header 0, ``vid_in`` takes the grant if it has one, else drops the
-spoke. At the end of the spoke it hands the half over with a toggle and
-stable half number, azimuth and count. Both toggles cross through
-``sync_bit`` and the held fields are sampled only after the toggle has been
-synchronized (qualified crossing). While ``vid_reset`` is held, ``half_ctrl``
-takes back a granted half that was not handed over, and both toggle pairs
-return to their reset state before the reset is released.
+Half handshake (``vid_in`` and ``half_ctrl``). Three toggles and one level
+cross between the two units, each through ``sync_bit``, and the fields that
+go with a toggle are held from the toggle on and sampled only after it has
+been synchronized (qualified crossing).
 
-``half_ctrl`` accepts a handover only in a cycle in which ``vid_reset`` is
-0. A handover toggle that reaches the core while the reset is held is
-ignored and its half taken back, so the held fields are never sampled while
-``vid_in`` is in reset. Both halves are therefore free or drawn after every
-video input reset, whatever cycle of the handshake it hit.
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``grant_toggle``, ``grant_half``
+     - ``half_ctrl`` to ``vid_in``
+     - a free half is granted ahead of time
+   * - ``take_toggle``
+     - ``vid_in`` to ``half_ctrl``
+     - a spoke has started in the granted half
+   * - ``handover_toggle``, ``handover_half``, ``handover_azimuth``,
+       ``handover_count``
+     - ``vid_in`` to ``half_ctrl``
+     - the spoke is written, fields held for at least three beats
+   * - ``running``
+     - ``vid_in`` to ``half_ctrl``
+     - the video input has left its reset
+
+A half is free, granted, taken, handed over or drawing. ``half_ctrl``
+grants one half at a time, so it grants the next only once the take of the
+last grant has arrived. At header 0, ``vid_in`` takes the grant if it has
+one, else drops the spoke, and a spoke that kept no sample leaves its half
+with ``vid_in`` for the next one. At the end of the spoke the half is handed
+over with its azimuth and count. ``half_ctrl`` offers the handed-over
+spokes to ``wedge_setup`` in handover order, and ``wedge_setup`` either
+accepts a spoke (``spoke_ready``) or discards it (``spoke_discard``).
+While drawing is off (``CTRL.raster_en`` low or the clear pass not yet
+finished), every spoke offered is discarded at once and its half freed, and
+the next spoke drawn takes the step rule as a first spoke, so no stale spoke
+is drawn when drawing is enabled again.
+
+After every reset of the video input, by ``rst_n`` or ``CTRL.vid_reset``,
+``vid_in`` ignores every beat until the first grant has arrived and then
+sets ``running``. ``STATUS.vid_idle`` reads 1 only once ``running`` has
+been synchronized and no take or handover is in flight. While ``vid_reset``
+is held, ``half_ctrl`` takes back a granted or taken half that was not
+handed over, and every toggle returns to 0 before the reset is released.
+
+``half_ctrl`` accepts a take or a handover only in a cycle in which
+``vid_reset`` is 0. A toggle that reaches the core while the reset is held
+is ignored and its half taken back, so the held fields are never sampled
+while ``vid_in`` is in reset. Both halves are therefore free or drawn after
+every video input reset, whatever cycle of the handshake it hit.
 
 Rasterizer
 ----------
@@ -340,20 +375,49 @@ written, in core cycles. It must stay below 3,690 cycles.
    * - Figure
      - Value
    * - W, longest fan (``FIGURE wedge_cycles``)
-     - to be filled from the workload run, see runs/
+     - 2,341 core cycles, bench run ``test=workload`` at commit 9d3a453
    * - N_MIN, shortest spoke served without drops
-     - to be filled, from W by the rule below
+     - 1,304 samples, from W by the rule below
 
-Shortest spoke. A spoke of n samples lasts (n + 2) beats, or 1.8 (n + 2)
-core cycles. Its fan starts when the spoke ends, at the next header 0, and
-the half must be free and granted again before the header 0 after that.
-Besides W, the hand-over and the grant each cross a synchronizer, which
-takes about 15 core cycles together. Since the box does not shrink with n,
-a spoke is served without drops at every azimuth and range when::
+W is counted from the edge at which the chip samples the last beat of a
+spoke to the first ``STATUS`` read that shows ``raster_idle``. It is an
+upper bound, because the status is polled over SPI, and it leaves 1,349
+cycles of the spoke time unused.
 
-    1.8 (n + 2) >= W + 15,      that is      N_MIN = ceil((W + 15) / 1.8) - 2
+Shortest spoke. A spoke of n samples lasts n + 2 beats, or 1.8 (n + 2)
+core cycles. A short spoke ends at the next header 0, and that header 0
+starts the n + 2 beats of the next spoke. Before the header 0 after that,
+the first half must be drawn, freed and granted to ``vid_in`` again. W
+already holds the handover, since the handover toggle moves three
+``vid_clk`` cycles after the beat that ends a spoke, whether that is the
+2,048th sample or the next header 0. What W leaves out is the way back:
 
-For full spokes the rule gives the same limit W + 15 <= 3,690.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - ``half_free`` to the half free, and the grant toggle
+     - 2
+   * - grant toggle wire to ``vid_in`` (crossing bound 11.1 ns)
+     - 1
+   * - ``u_grant_sync`` in ``vid_in``: two ``vid_clk`` stages and one more
+       edge for a first sample lost to metastability (60 ns)
+     - 5.4
+   * - total, rounded up
+     - 9
+
+The grant must be through the synchronizer by the edge at which the
+header 0 beat is sampled, because the take is decided in the next cycle.
+The take toggle of the spoke in between reaches ``half_ctrl`` about 7 core
+cycles after its header 0, long before the fan ends, so it adds nothing.
+Since the box does not shrink with n, a spoke is served without drops at
+every azimuth and range when::
+
+    1.8 (n + 2) >= W + 9,      that is      N_MIN = ceil((W + 9) / 1.8) - 2
+
+With W = 2,341 this gives ceil(1,305.6) - 2 = 1,304 samples. For full
+spokes the rule reads W + 9 <= 3,690.
 
 Clocks
 ------
@@ -428,17 +492,38 @@ Resets
 ------
 
 ``rst_n`` is released through ``reset_sync`` in the ``clk_core`` and
-``vid_clk`` domains. The SPI frame logic is cleared asynchronously while
-``spi_cs_n`` is high or ``rst_n`` is low; an ``armed`` flag, cleared by
-``rst_n`` and set while ``spi_cs_n`` is high, keeps a frame that started
-before ``rst_n`` rose from being decoded. The write commit toggle and its
-held address and data are cleared by ``rst_n`` only.
+``vid_clk`` domains at the second clock edge after it rises. Each
+``reset_sync`` output is also gated with its own input. This changes
+nothing in silicon, but it holds the domain in reset from time zero in a
+two-state simulation in which ``rst_n`` never fell. In ``shift`` the pin
+drives the domains directly. ``vid_in`` has two resets. Its threshold copy
+and drop toggle are cleared by ``rst_n`` alone, and the rest by a second
+``reset_sync`` that is also asserted by ``CTRL.vid_reset``. ``csr`` holds
+``vid_reset`` and ``raster_rst`` for at least 90 core cycles (1 us),
+however briefly the host sets the bit.
+
+SPI. The frame logic is cleared asynchronously while ``spi_cs_n`` is high
+or ``rst_n`` is low, so every frame counts from its first ``spi_sck`` edge.
+The write commit toggle and its held address and data are cleared by
+``rst_n`` only. A frame flag (``frame_active``) is set at the first rising
+``spi_sck`` edge of a frame and cleared asynchronously while ``spi_cs_n``
+is high, never by ``rst_n``. It crosses to ``csr`` through
+``u_active_sync``, and ``csr`` freezes its read view while the synchronized
+flag is high. The flag replaced a synchronizer on the ``spi_cs_n`` pin,
+whose 20 ns input delay could not meet the 11.1 ns crossing bound. ``csr``
+arms the SPI port (``spi_armed``) once the synchronized flag reads low on a
+sample taken after reset. A two-bit settle register, cleared by the core
+reset, marks when the synchronizer holds such a sample, because it comes out
+of reset showing no frame.
 
 When ``rst_n`` rises in the middle of a frame, the frame logic leaves reset
-on an edge unrelated to ``spi_sck`` and may count wrongly, but ``armed``
-stays 0 until ``spi_cs_n`` has been high, so nothing of that frame is
-written and ``spi_miso`` stays 0. The first frame after that starts with the
-frame logic released against its first rising ``spi_sck`` edge.
+on an edge unrelated to ``spi_sck`` and may count wrongly, but the frame
+flag stays set to the end of that frame, so the port is not armed, nothing
+of the frame is written and ``spi_miso`` stays 0. After ``rst_n`` rises the
+core reset is released within 22.2 ns, the flag synchronizer takes its
+first sample after reset by 33.3 ns, and the port is armed by 55.6 ns,
+inside the 100 ns that the interface specification allows before the first
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -448,23 +533,26 @@ frame logic released against its first rising ``spi_sck`` edge.
      - Leaves running
      - Minimum length and what sets it
    * - ``rst_n`` low
-     - every flop, through ``reset_sync`` in the core and video domains and
-       asynchronously in the SPI frame logic; then the clear pass
+     - every flop except the SPI frame flag, through ``reset_sync`` in the
+       core and video domains and asynchronously in the SPI frame logic,
+       then the clear pass
      - nothing
      - 1 us with all clocks running, well above the reset synchronizers
        (two edges of ``vid_clk``, 40 ns) and the slowest clock period
        (``spi_sck``, 50 ns)
    * - ``CTRL.vid_reset``
-     - ``vid_in`` through ``reset_sync`` in the ``vid_clk`` domain;
-       ``half_ctrl`` takes back a granted half that was not handed over and
-       clears its side of both toggle pairs
+     - ``vid_in`` except its threshold copy and drop toggle, through
+       ``reset_sync`` in the ``vid_clk`` domain. ``half_ctrl`` takes back a
+       half that was not handed over and ignores the take and handover
+       toggles.
      - fans already handed over, everything else
-     - 1 us: the two toggle pairs settle after about three core and three
-       video cycles each, under 0.2 us
+     - 1 us: the three toggles and ``running`` settle after about three
+       core and three video cycles each, under 0.2 us
    * - ``CTRL.raster_reset``
      - ``wedge_setup``, ``raster_walk``, the lanes, ``sample_window`` and
-       the merge register; frees the half in use; the next spoke takes the
-       step rule as a first spoke
+       the merge register. It frees the half in use, or the half of a spoke
+       claimed in the same cycle, and the next spoke takes the step rule as
+       a first spoke.
      - ``xbar`` queues, request buses and return bus, ``bank_ctrl``,
        scan-out and decay
      - 1 us: the queued updates (at most 4 per bank) and the 7-cycle bank
@@ -547,7 +635,8 @@ run.
        flops' own clock-to-output, without about 1,400 delay cells. Checked
        at both corners after the clock tree.
    * - broadcast register to bank request register
-     - About 2.2 mm of buffered wire to the farthest bank in one cycle. The
+     - About 2.6 mm of buffered wire in one cycle, from the hub to the
+       pins of the farthest bank (B7) in the 3.024 mm box. The
        same holds for the return path from the farthest read capture
        register to the return bus register.
    * - display outputs
@@ -573,29 +662,32 @@ and its return path (read capture register to return bus register).
 Floorplan
 ---------
 
-The core is an L of 2.85 x 2.85 mm whose northeast quarter (x and y above
-1.425 mm) stays empty for the video DAC and supplies of the next revision:
-no cells, macros, straps or signal routes enter it. The banks stand in rows
-along the core edges with their pin edges facing logic channels, the line
-buffer and sine table stand rotated (R90) along the west edge, and the hub
-sits in the west street at the mouth of the bottom channel. Coordinates are
-in mm from the core's southwest corner::
+The core is an L in a square box of side S = 3,024.00 um whose northeast
+quarter (x and y above 1,512 um) stays empty for the video DAC and supplies
+of the next revision: no cells, macros, straps or signal routes enter it.
+The banks stand in rows along the core edges with their pin edges facing
+logic channels, the line buffer and sine table stand rotated (R90) along the
+west edge, and the hub sits in the south street at the west mouth of the
+bottom channel. Coordinates are in mm from the core's southwest corner::
 
-    2.85 +---------+--------------+
-         |         | B6  pins v   |
-         | west    +- NW channel -+      northeast quarter, empty
-         | street  | B5  pins ^   |
-         | SIN     |              |
-    1.425|         +--------------+-------------+-------------+
-         | LB      | B3  pins v   | B4  pins v  | B7  pins v  |
-         | hub     +------------- bottom channel --------------+
-         | B0  pins ^   | B1  pins ^  | B2  pins ^  | SE pocket |
-    0    +--------------+-------------+-------------+-----------+
-         0             0.79          1.58          2.37        2.85
+    3.024 +---------+---------------+
+          | SIN     | B6  pins v    |
+          |         +-- NW channel -+      northeast quarter, empty
+          | LB      | B5  pins ^    |
+          | west    |               |
+    1.512 | street  +---------------+-------------+-------------+
+          | south   | B3  pins v    | B4  pins v  | B7  pins v  |
+          | street  |               |             |             |
+          | (hub)   +---------------+-------------+-------------+
+          |                  bottom channel                     |
+          +--------------+-------------+-------------+----------+
+          | B0  pins ^   | B1  pins ^  | B2  pins ^  | SE pocket|
+    0     +--------------+-------------+-------------+----------+
+          0             0.79          1.59          2.37     3.024
 
-The box follows from the macro outlines. Each macro keeps a 5 um halo
-toward cells, adjacent macros in a row stand 10 um apart, and a macro edge
-on the core boundary needs no halo.
+Each macro has a 10 um halo in which no cells are placed, and adjacent
+macros stand 10 um apart. The box follows from the macro outlines and the
+cell area.
 
 .. list-table::
    :header-rows: 1
@@ -603,89 +695,171 @@ on the core boundary needs no halo.
    * - Dimension
      - Made of
      - um
-   * - arm height
-     - bank row 626.70 + halo 5 + channel 161.6 + halo 5 + bank row 626.70
-     - 1,425
-   * - core height
-     - south arm (B0 row, bottom channel, B3 row) + west arm (B5, NW
-       channel, B6)
-     - 2,850
-   * - west arm width
-     - west street 640.5 + B5 784.48
-     - 1,425
-   * - core width
-     - south street 476.6 + B3, B4, B7 (3 x 784.48) + 2 x 10
-     - 2,850
+   * - core side S
+     - the 60.48 um step nearest 53% utilization (see below)
+     - 3,024.00
+   * - arm height S / 2
+     - bank row 626.70 + channel + bank row 626.70 + half the 10 um gap
+       to the next arm's row
+     - 1,512.00
+   * - channel
+     - S / 2 - 2 x 626.70 - 5, between macro edges (233.60 between the
+       halos)
+     - 253.60
+   * - south street
+     - S - 3 x 784.48 - 2 x 10, west of B3, B4 and B7
+     - 650.56
    * - SE pocket
-     - 2,850 - (3 x 784.48 + 2 x 10) - 5, by 626.70 - 5
-     - 471.6 x 621.7
+     - the same width east of B0, B1 and B2, by the bank height
+     - 650.56 x 626.70
+   * - west street
+     - S / 2 - 784.48, west of B5 and B6, holding the line buffer
+       (219.77) and the sine table (191.34) along the west edge
+     - 727.52
+   * - die
+     - S + 2 x 423.36 for the core ring, pads, bond pads and seal ring
+       (see the Pad list)
+     - 3,870.72
 
-The channels are about 170 um between pin edges (161.6 um between the
-halos). A channel holds the two facing
-bank controllers over each bank length, about 2 x 1,200 cells, which at the
-estimated 24 um2 a cell and 53% need about 140 um, and it carries the
-request and return buses (about 150 wires) on Metal3 and Metal5, where
-170 um offer over 300 tracks a layer. The streets hold the hub, and the
-pocket holds scan-out, the display output registers, SPI and the registers,
-close to the east and south pads. Pads whose signals land behind a bank
-reach the street or the pocket through the gap between the core and the
-pad ring, never through the northeast quarter.
+Size. The first synthesis, with the default ABC script at the core period
+and ``LANES`` = 2, gave 67,363 cells and 1.225 mm2 (see the run record
+Synthesis: ABC script and the size limit). With the flops replaced by scan
+flops the standard-cell area is 1.348 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Cells in all
+   * - ``raster_lane``
+     - 2
+     - 13,899
+     - 27,798
+   * - ``xbar``
+     - 1
+     - 12,447
+     - 12,447
+   * - ``bank_ctrl``
+     - 8
+     - 1,461
+     - 11,688
+   * - ``wedge_setup``
+     - 1
+     - 5,219
+     - 5,219
+   * - ``sample_window``
+     - 1
+     - 3,934
+     - 3,934
+   * - ``raster_walk``
+     - 1
+     - 2,265
+     - 2,265
+   * - ``csr``
+     - 1
+     - 1,384
+     - 1,384
+   * - ``vid_in``
+     - 1
+     - 975
+     - 975
+   * - ``scanout``
+     - 1
+     - 589
+     - 589
+   * - ``blk_merge``
+     - 1
+     - 384
+     - 384
+   * - ``half_ctrl``
+     - 1
+     - 216
+     - 216
+   * - ``spi_if``
+     - 1
+     - 185
+     - 185
+   * - ``decay``
+     - 1
+     - 139
+     - 139
+   * - wrappers and ``psc_core``
+     -
+     -
+     - 140
+   * - total
+     -
+     -
+     - 67,363
+
+The design is 2.1 times the 32,000 cells that the plan estimated. Most of
+the difference lies in the two lanes, which form three exact functions at
+16 pixels and pick 16 samples each out of the window, and in the per-bank
+queues of the hub in ``xbar``. The core box therefore grew from the 2.85 mm
+of the first sketch to 3.024 mm, and the die from about 3.6 mm to 3.87 mm.
+
+Utilization. The L covers 0.75 S^2 = 6.858 mm2. Less 4.23 mm2 of macros
+and 0.153 mm2 of halos, 2.475 mm2 are left for cells, and 1.348 mm2 of
+cells fill 54.4% of it. This is the starting utilization in the flow's
+floorplan report, and the floorplan check reads 54.5% on the placed
+design. The side moves in steps of 60.48 um (16 rows of 3.78 um, 126 sites
+of 0.48 um), so that the core edges and the notch at S / 2 lie on whole
+rows and sites. One step moves the utilization by about 5 points (61.2% at
+2,963.52 um, 49.0% at 3,084.48 um), and 3,024.00 um is the side nearest
+53%.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Area outside macros (mm2)
+     - Area outside macros and halos (mm2)
      - Units
-     - Cells, estimate
-   * - west street, south part (with the line buffer)
-     - 0.23
-     - ``vid_in``, ``half_ctrl``, ``blk_merge``, ``xbar`` hub, ``sample_window``
-     - 5,100
-   * - west street, north part (with the sine table)
-     - 0.76
+     - Cell area at synthesis (mm2)
+   * - south street (hub)
+     - 0.405
+     - ``vid_in``, ``half_ctrl``, ``blk_merge``, ``xbar``, ``sample_window``
+     - 0.364
+   * - west street (with the line buffer and sine table)
+     - 0.767
      - ``raster_lane`` x 2, ``raster_walk``, ``wedge_setup``
-     - 15,500
+     - 0.551
    * - bottom channel
-     - 0.46
+     - 0.719
      - ``bank_ctrl`` 0, 1, 2, 3, 4, 7 and the buses
-     - 7,200
+     - 0.192
    * - NW channel
-     - 0.13
+     - 0.183
      - ``bank_ctrl`` 5, 6
-     - 2,400
+     - 0.064
    * - SE pocket
-     - 0.29
+     - 0.401
      - ``scanout``, ``spi_if``, ``csr``, ``decay``
-     - 3,200
+     - 0.053
 
-Each ``bank_ctrl`` keeps only its pipeline registers, forwarding and blend
-(about 300 flops) in front of its bank, held there by a placement region,
-and the per-bank queues stay at the hub.
+The cell areas are taken before scan replacement, which adds about 10%.
+The hub no longer fits its street, where ``xbar`` alone takes 0.25 mm2, so
+it must spread into the west end of the bottom channel, which has room to
+spare. The pocket holds scan-out, the display output
+registers, SPI and the registers close to the east and south pads. Pads
+whose signals land behind a bank reach the street or the pocket through
+the gap between the core and the pad ring, never through the northeast
+quarter.
 
-Utilization. The L covers 0.75 x 2.85^2 = 6.09 mm2. Less 4.23 mm2 of macros
-and at most 0.13 mm2 of halos, 1.73 mm2 are left for cells, so 53% starting
-utilization means 0.91 mm2 of cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - cell area after the first synthesis
-     - to be filled, see runs/
-   * - utilization in the 2.85 mm box
-     - cell area / 1.73 mm2, to be filled, see runs/
-
-The estimate of 32,000 cells at about 24 um2 is 0.77 mm2, which would give
-45%. The box then shrinks while keeping its composition: for a cell area A
-the side is s = sqrt((4.37 + A / 0.53) / 0.75) mm, the channels get
-s / 2 - 1.263 mm between the halos and the streets what the macro rows
-leave. The channels stop at 140 um, which puts the smallest box at 2.81 mm
-(1.54 mm2 free, 53% for 0.82 mm2 of cells, 50% for the estimate). If 53% cannot be reached with routable
-channels, the best figure and its cause are recorded in runs/. The die
-follows from the core box plus the core ring, the pad ring with its bond
-pads and the seal ring, about 3.6 mm a side.
+Bank controllers. The plan holds each ``bank_ctrl`` (1,461 cells of
+pipeline registers, forwarding and blend) in front of its bank's pins with a
+placement region, so that the request, write and return paths of every bank
+cross the channel the same way. A region one bank wide needs 83.16 um of
+depth at 60% density, so two facing ones fit in the 233.6 um between the
+halos, and the request and return buses run along the channel on Metal3 and
+Metal5 with over 500 tracks a layer. With the regions, the legalizer could
+not place the controllers' cells, although every region was filled to only
+61% (see the run record Placement: bank controller regions and the
+legalizer). For now the controllers are placed by connectivity alone, and
+holding them in their channels is open. The per-bank table after routing
+will show how much the paths of the eight banks differ without the
+regions.
 
 Power grid
 ----------
@@ -792,10 +966,17 @@ Signals between units, all in ``clk_core`` unless noted. A ``*_valid`` /
    * - From
      - To
      - Signals
+   * - ``vid_in`` (vid)
+     - ``half_ctrl`` (core)
+     - ``take_toggle``, ``handover_toggle`` with ``handover_half``,
+       ``handover_azimuth[12:0]`` and ``handover_count[11:0]`` held, and
+       ``running``, each through ``sync_bit``; ``grant_toggle`` and
+       ``grant_half`` back, through ``sync_bit`` in ``vid_in``
    * - ``half_ctrl``
      - ``wedge_setup``
      - ``spoke_valid``, ``spoke_ready``, ``spoke_half``, ``spoke_azimuth[12:0]``,
-       ``spoke_count[11:0]`` (1 .. 2048)
+       ``spoke_count[11:0]`` (1 .. 2048); ``spoke_discard`` back (drawing
+       is off, so the spoke offered is dropped and its half freed)
    * - ``sample_window``
      - ``half_ctrl``
      - ``half_free`` (one-cycle pulse), ``half_free_id``
@@ -847,10 +1028,19 @@ Signals between units, all in ``clk_core`` unless noted. A ``*_valid`` /
        ``scanout``, ``clear_done`` from ``decay``
    * - ``vid_in`` (vid)
      - ``csr`` (core)
-     - ``drop_toggle`` (through ``sync_bit``); ``vid_rst`` to ``vid_in`` through
-       ``reset_sync`` in the ``vid_clk`` domain
+     - ``drop_toggle`` (through ``sync_bit``); ``thresh[15:1]`` and
+       ``thresh_toggle`` back, with the copy loaded after the toggle has
+       passed ``sync_bit``
+   * - ``csr``
+     - ``half_ctrl``, ``vid_in``
+     - ``vid_reset``, to ``half_ctrl`` directly and to ``vid_in`` through
+       ``reset_sync`` in the ``vid_clk`` domain; ``vid_idle`` back from
+       ``half_ctrl``
    * - ``spi_if`` (spi)
      - ``csr`` (core)
-     - ``wr_toggle``, ``wr_addr[6:0]``, ``wr_data[15:0]`` held; ``rd_addr[6:0]``
-       to ``csr`` and ``rd_data[15:0]`` back (``csr`` freezes its read view while
-       the synchronized ``spi_cs_n`` is low)
+     - ``wr_toggle`` (through ``sync_bit``), ``wr_addr[6:0]``,
+       ``wr_data[15:0]`` held; ``frame_active`` through ``u_active_sync``
+       (``csr`` freezes its read view while it is high); ``rd_addr[6:0]`` to
+       ``csr`` and ``rd_data[15:0]`` back; ``spi_armed`` back, set once the
+       synchronized ``frame_active`` reads low on a sample taken after
+       reset
