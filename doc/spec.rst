@@ -237,6 +237,15 @@ sample, at most 16 apart (SPP < 8), and stalls until they are present,
 fetching missing words from port B one a cycle. It frees the half once the
 fan has finished.
 
+The walk and every lane register move on ``advance``, a register of the
+window that is decided a cycle ahead. The window forms the words that the
+pick stage will need next (those of the step in the lanes' first stage if
+it advances now, else the same step again) and counts a slot as present
+only if this cycle's read cannot overwrite it, that is if the slot is
+neither a demand miss nor a prefetch candidate. The rule may hold a step
+for one cycle that could have gone, but it never passes a step whose words
+are not all in the window, which an assertion checks.
+
 Because the lanes move in lock step, the samples of one step come from a
 patch of 4 x 4 LANES pixels, whose diagonal is under 13 pixels for
 LANES = 3, or about 100 samples at the largest ``SPP``. One window therefore
@@ -313,7 +322,23 @@ read-modify-write (pixel update, decay, clear) loaded into the bus register
 at edge t has its write sampled by the SRAM at edge t + 5, so the
 scheduler loads nothing into that bank's bus register at edge t + 3. The
 bank therefore never sees a request while its write register is full and
-needs no stall logic. The lanes stall when a block's queue is full.
+needs no stall logic.
+
+The lane stall ``upd_stall`` is a register in ``xbar``. It is raised when
+any bank's queue held 3 or more blocks in the cycle before, and the merge
+register, the lane output registers and the walk hold while it is high. A
+step enters the queues in cycle c only if every queue held at most 2
+blocks in cycle c - 1, and the steps of cycles c - 1 and c add at most one
+block to a bank each (two lanes never share a bank in one step), so a
+queue never holds more than 4. The sample window registers its advance
+from ``upd_stall_next``, the value ``upd_stall`` takes at the next edge,
+so no queue fill reaches the lane register enables within a cycle.
+
+Decay requests wait in a two-entry buffer at the hub, and ``dec_ready`` is
+high while the buffer has room. The decay unit is far from the hub, and the
+buffer keeps the scheduler out of that handshake. A pass still takes one
+word a cycle, and the last clear of the pass leaves the buffer within a few
+edges, long before wedge setup can send the first update.
 
 A read-modify-write thus takes two SRAM slots. A bank can take at most
 three of them in a row, and their writes then fill the next three slots.
@@ -323,9 +348,9 @@ within 9 cycles under any contention. Scan-out issues its reads 16 to 64
 cycles ahead of the display, so it cannot underrun. With the planned rates
 (a lane sends a bank at most one block every fourth step, scan-out at most
 one read every fourth cycle) a pixel update waits at most 5 edges from the
-merge register to the bus register, a decay request at most 18 edges, and
-a bank's queue never holds more than 2 blocks. These bounds come from the
-schedule model (see Model checking below).
+merge register to the bus register, a decay request at most 18 edges from
+the head of its buffer, and a bank's queue never holds more than 2 blocks.
+These bounds come from the schedule model (see Model checking below).
 
 Blend. The read data is replaced by the newest write to the same word that
 the SRAM sampled after the read: first the write register (sampled at the
@@ -1001,12 +1026,17 @@ Signals between units, all in ``clk_core`` unless noted. A ``*_valid`` /
    * - ``blk_merge``
      - ``xbar``
      - per lane k: ``upd_valid[k]``, ``upd_bank[k][2:0]``, ``upd_word[k][10:0]``,
-       ``upd_data[k][63:0]``; ``upd_stall`` back (combinational from the
-       queue fill, holds the merge register and the walk)
+       ``upd_data[k][63:0]``; ``upd_stall`` back (registered from the queue
+       fills, holds the merge register, the lane outputs and the walk)
+   * - ``xbar``
+     - ``sample_window``
+     - ``upd_stall_next`` (the next value of ``upd_stall``, from the
+       registered queue fills)
    * - ``decay``
      - ``xbar``
      - ``dec_valid``, ``dec_bank[2:0]``, ``dec_word[10:0]``, ``dec_op`` (0 decay,
-       1 clear), ``dec_step[3:0]``, ``dec_ready``
+       1 clear), ``dec_step[3:0]``, ``dec_ready`` (registered, room in the
+       decay buffer)
    * - ``scanout``
      - ``xbar``
      - ``so_valid``, ``so_bank[2:0]``, ``so_word[10:0]``, ``so_ready``;

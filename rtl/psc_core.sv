@@ -370,9 +370,9 @@ module psc_core #(
   logic [LANES-1:0]             lane_need;
   logic [LANES-1:0][7:0]        lane_low;
   logic [LANES-1:0][7:0]        lane_high;
-  logic                         window_ready;
   logic [511:0]                 window_data;
   logic                         upd_stall;
+  logic                         upd_stall_next;
 
   raster_walk #(
     .LANES(LANES)
@@ -409,28 +409,27 @@ module psc_core #(
   sample_window #(
     .LANES(LANES)
   ) u_sample_window (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .raster_rst  (raster_rst),
-    .fan_claim   (fan_claim),
-    .fan_half    (fan_half),
-    .fan_count   (fan_count),
-    .step_valid  (step_valid),
-    .step_last   (step_last),
-    .step_group  (step_group),
-    .lane_need   (lane_need),
-    .lane_low    (lane_low),
-    .lane_high   (lane_high),
-    .upd_stall   (upd_stall),
-    .advance     (advance),
-    .window_ready(window_ready),
-    .window_data (window_data),
-    .lb_rd_en    (lb_rd_en),
-    .lb_rd_addr  (lb_rd_addr),
-    .lb_rd_data  (lb_rd_data),
-    .half_free   (half_free),
-    .half_free_id(half_free_id),
-    .window_busy (window_busy)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .raster_rst    (raster_rst),
+    .fan_claim     (fan_claim),
+    .fan_half      (fan_half),
+    .fan_count     (fan_count),
+    .step_valid    (step_valid),
+    .step_last     (step_last),
+    .step_group    (step_group),
+    .lane_need     (lane_need),
+    .lane_low      (lane_low),
+    .lane_high     (lane_high),
+    .upd_stall_next(upd_stall_next),
+    .advance       (advance),
+    .window_data   (window_data),
+    .lb_rd_en      (lb_rd_en),
+    .lb_rd_addr    (lb_rd_addr),
+    .lb_rd_data    (lb_rd_data),
+    .half_free     (half_free),
+    .half_free_id  (half_free_id),
+    .window_busy   (window_busy)
   );
 
   // lanes
@@ -446,7 +445,6 @@ module psc_core #(
       .raster_rst  (raster_rst),
       .advance     (advance),
       .upd_stall   (upd_stall),
-      .window_ready(window_ready),
       .in_valid    (lane_valid[k]),
       .in_bx       (step_bx),
       .in_by       (lane_by[k]),
@@ -570,31 +568,32 @@ module psc_core #(
   xbar #(
     .LANES(LANES)
   ) u_xbar (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .upd_valid(upd_valid),
-    .upd_bank (upd_bank),
-    .upd_word (upd_word),
-    .upd_data (upd_data),
-    .upd_stall(upd_stall),
-    .dec_valid(dec_valid),
-    .dec_bank (dec_bank),
-    .dec_word (dec_word),
-    .dec_op   (dec_op),
-    .dec_step (dec_step),
-    .dec_ready(dec_ready),
-    .so_valid (so_valid),
-    .so_bank  (so_bank),
-    .so_word  (so_word),
-    .so_ready (so_ready),
-    .ret_valid(ret_valid),
-    .ret_data (ret_data),
-    .req_valid(req_valid),
-    .req_op   (req_op),
-    .req_word (req_word),
-    .req_data (req_data),
-    .rd_valid (rd_valid),
-    .rd_data  (bank_rd_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .upd_valid     (upd_valid),
+    .upd_bank      (upd_bank),
+    .upd_word      (upd_word),
+    .upd_data      (upd_data),
+    .upd_stall     (upd_stall),
+    .upd_stall_next(upd_stall_next),
+    .dec_valid     (dec_valid),
+    .dec_bank      (dec_bank),
+    .dec_word      (dec_word),
+    .dec_op        (dec_op),
+    .dec_step      (dec_step),
+    .dec_ready     (dec_ready),
+    .so_valid      (so_valid),
+    .so_bank       (so_bank),
+    .so_word       (so_word),
+    .so_ready      (so_ready),
+    .ret_valid     (ret_valid),
+    .ret_data      (ret_data),
+    .req_valid     (req_valid),
+    .req_op        (req_op),
+    .req_word      (req_word),
+    .req_data      (req_data),
+    .rd_valid      (rd_valid),
+    .rd_data       (bank_rd_data)
   );
 
   bank_ctrl u_bank_ctrl [7:0] (

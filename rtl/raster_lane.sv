@@ -9,7 +9,6 @@ module raster_lane (
   input  logic               raster_rst,
   input  logic               advance,
   input  logic               upd_stall,
-  input  logic               window_ready,
 
   input  logic               in_valid,
   input  logic [6:0]         in_bx,
@@ -90,8 +89,33 @@ module raster_lane (
   logic signed [37:0] a_f [4];
   logic               a_ep_open;
   logic               a_ea_open;
-  logic signed [12:0] a_s_min;
-  logic signed [12:0] a_s_max;
+  logic               a_in_range;
+  logic [7:0]         a_low;
+  logic [7:0]         a_high;
+
+  // Local copies of the count, which is constant while a fan is walked.
+  // They keep the wide count fan-out off the window's advance decision.
+  logic [11:0] count;
+  logic [11:0] last_sample;
+
+  always_ff @(posedge clk) begin
+    count <= fan_count;
+    last_sample <= fan_count - 12'd1;
+  end
+
+  // Words of the block's lowest and highest sample that can be covered. The
+  // bounds are taken at the corners where each function is extreme. They are
+  // registered with the stage, so that the window's advance decision starts
+  // from registers.
+  logic signed [12:0] s_min;
+  logic signed [12:0] s_max;
+  logic [11:0]        low_sample;
+  logic [11:0]        high_sample;
+
+  assign s_min = 13'((in_f + 38'(corner_fmin)) >>> 25);
+  assign s_max = 13'((in_f + 38'(corner_fmax)) >>> 25);
+  assign low_sample = s_min[12] ? 12'd0 : s_min[11:0];
+  assign high_sample = (s_max[11:0] > last_sample) ? last_sample : s_max[11:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,27 +138,15 @@ module raster_lane (
       end
       a_ep_open <= in_ep + 27'(corner_ep) >= 27'sd0;
       a_ea_open <= in_ea + 27'(corner_ea) < 27'sd0;
-      a_s_min <= 13'((in_f + 38'(corner_fmin)) >>> 25);
-      a_s_max <= 13'((in_f + 38'(corner_fmax)) >>> 25);
+      a_in_range <= !s_max[12] && (s_min[12] || s_min[11:0] < count);
+      a_low <= 8'(low_sample >> 3);
+      a_high <= 8'(high_sample >> 3);
     end
   end
 
-  // Words of the block's lowest and highest sample that can be covered. The
-  // bounds are taken at the corners where each function is extreme.
-  logic [11:0] last_sample;
-  logic [11:0] low_sample;
-  logic [11:0] high_sample;
-
-  assign last_sample = fan_count - 12'd1;
-  assign need = a_valid
-             && a_ep_open
-             && a_ea_open
-             && !a_s_max[12]
-             && (a_s_min[12] || a_s_min[11:0] < fan_count);
-  assign low_sample = a_s_min[12] ? 12'd0 : a_s_min[11:0];
-  assign high_sample = (a_s_max[11:0] > last_sample) ? last_sample : a_s_max[11:0];
-  assign need_low = 8'(low_sample >> 3);
-  assign need_high = 8'(high_sample >> 3);
+  assign need = a_valid && a_ep_open && a_ea_open && a_in_range;
+  assign need_low = a_low;
+  assign need_high = a_high;
 
   // stage B: pixel coverage by the edges and sample index, pixel 4 j + i
   logic               b_valid;
@@ -166,14 +178,16 @@ module raster_lane (
     end
   end
 
-  // pick and output register
+  // Pick and output register. The window holds every word of the step
+  // whenever advance is high, and advance is never high during a stall, so
+  // the block counts only then. The data load on the smaller stall net.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (raster_rst) begin
       out_valid <= 1'b0;
     end else if (!upd_stall) begin
-      out_valid <= b_valid && window_ready;
+      out_valid <= b_valid && advance;
     end
   end
 
@@ -183,7 +197,7 @@ module raster_lane (
       out_word <= {b_by[6:1], b_bx[6:2]};
       for (int p = 0; p < 16; p++) begin
         logic covered;
-        covered = b_inside[p] && !b_sample[p][12] && b_sample[p][11:0] < fan_count;
+        covered = b_inside[p] && !b_sample[p][12] && b_sample[p][11:0] < count;
         out_data[4*p +: 4] <= covered ? window_data[4*b_sample[p][6:0] +: 4] : 4'd0;
       end
     end

@@ -2,6 +2,9 @@
 // a block column of the current row group, lane k taking block row by0 + k.
 // Row groups are walked in alternate directions, so every move changes the
 // three function values at each lane's block origin by one exact increment.
+// The increment of the next move is kept in a register, so the adders start
+// from registers only. A fan loads the origin and then adds k rows in one
+// extra cycle before its first step.
 module raster_walk #(
   parameter int LANES = 2
 ) (
@@ -37,6 +40,7 @@ module raster_walk #(
 );
 
   logic       active;
+  logic       lift;
   logic       left;
   logic [7:0] by0;
   logic       end_of_row;
@@ -44,40 +48,54 @@ module raster_walk #(
   logic       move;
 
   // The end tests of the next position are registered with it, to keep
-  // the compare off the adder select.
+  // the compare off the adder select. A move is formed apart from the fan
+  // start, so that fan_start only selects the values loaded.
+  logic       left_move;
+  logic [6:0] bx_move;
+  logic       end_move;
   logic       left_next;
   logic       group_next;
   logic [6:0] bx_next;
   logic [7:0] by0_next;
+  logic       end_next;
 
   assign step_valid = active;
   assign step_last = end_of_row && last_group;
   assign move = active && advance;
 
   always_comb begin
-    left_next = left;
-    group_next = step_group;
-    bx_next = step_bx;
-    by0_next = by0;
+    left_move = left;
+    bx_move = step_bx;
+    if (end_of_row) begin
+      left_move = !left;
+    end else if (left) begin
+      bx_move = step_bx - 7'd1;
+    end else begin
+      bx_move = step_bx + 7'd1;
+    end
+  end
+
+  assign end_move = left_move ? bx_move == box_bx_lo : bx_move == box_bx_hi;
+
+  always_comb begin
+    left_next = left_move;
+    group_next = end_of_row ? !step_group : step_group;
+    bx_next = bx_move;
+    by0_next = end_of_row ? by0 + 8'(LANES) : by0;
     if (fan_start) begin
       left_next = 1'b0;
       group_next = 1'b0;
       bx_next = box_bx_lo;
       by0_next = {1'b0, box_by_lo};
-    end else if (end_of_row) begin
-      left_next = !left;
-      group_next = !step_group;
-      by0_next = by0 + 8'(LANES);
-    end else if (left) begin
-      bx_next = step_bx - 7'd1;
-    end else begin
-      bx_next = step_bx + 7'd1;
     end
   end
+
+  assign end_next = left_next ? bx_next == box_bx_lo : bx_next == box_bx_hi;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      lift <= 1'b0;
       left <= 1'b0;
       step_group <= 1'b0;
       step_bx <= 7'd0;
@@ -86,14 +104,22 @@ module raster_walk #(
       last_group <= 1'b0;
     end else if (raster_rst) begin
       active <= 1'b0;
-    end else if (fan_start || move) begin
-      active <= fan_start || !step_last;
-      left <= left_next;
-      step_group <= group_next;
-      step_bx <= bx_next;
-      by0 <= by0_next;
-      end_of_row <= left_next ? bx_next == box_bx_lo : bx_next == box_bx_hi;
-      last_group <= by0_next + 8'(LANES) > {1'b0, box_by_hi};
+      lift <= 1'b0;
+    end else begin
+      lift <= fan_start;
+      if (lift) begin
+        active <= 1'b1;
+      end else if (move) begin
+        active <= !step_last;
+      end
+      if (fan_start || move) begin
+        left <= left_next;
+        step_group <= group_next;
+        step_bx <= bx_next;
+        by0 <= by0_next;
+        end_of_row <= end_next;
+        last_group <= by0_next + 8'(LANES) > {1'b0, box_by_hi};
+      end
     end
   end
 
@@ -118,53 +144,58 @@ module raster_walk #(
   assign group_ea = 27'(row_ea * LANES);
   assign group_f = 38'(row_f * LANES);
 
+  // The next move goes back a column if it stays in a row that is walked
+  // to the left, else forward a column, or down a row group at a row end.
+  logic ahead_group;
+  logic ahead_subtract;
+
+  assign ahead_group = lift ? end_of_row : end_move;
+  assign ahead_subtract = lift ? left && !end_of_row : left_move && !end_move;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic signed [26:0] base_ep;
-    logic signed [26:0] base_ea;
-    logic signed [37:0] base_f;
     logic signed [26:0] step_ep;
     logic signed [26:0] step_ea;
     logic signed [37:0] step_f;
-    logic               subtract;
-    logic signed [26:0] value_ep;
-    logic signed [26:0] value_ea;
-    logic signed [37:0] value_f;
+    logic               carry;
+    logic signed [26:0] ahead_ep;
+    logic signed [26:0] ahead_ea;
+    logic signed [37:0] ahead_f;
 
-    // One adder per function: the origin plus k rows at the start, else the
-    // current value plus or minus a column, or plus a row group.
+    // increment of the next add, complemented for a subtraction
     always_comb begin
-      base_ep = lane_ep[k];
-      base_ea = lane_ea[k];
-      base_f = lane_f[k];
-      step_ep = column_ep;
-      step_ea = column_ea;
-      step_f = column_f;
-      subtract = left;
-      if (fan_start) begin
-        base_ep = org_ep;
-        base_ea = org_ea;
-        base_f = org_f;
-        step_ep = 27'(row_ep * k);
-        step_ea = 27'(row_ea * k);
-        step_f = 38'(row_f * k);
-        subtract = 1'b0;
-      end else if (end_of_row) begin
-        step_ep = group_ep;
-        step_ea = group_ea;
-        step_f = group_f;
-        subtract = 1'b0;
+      ahead_ep = ahead_group ? group_ep : column_ep;
+      ahead_ea = ahead_group ? group_ea : column_ea;
+      ahead_f = ahead_group ? group_f : column_f;
+      if (ahead_subtract) begin
+        ahead_ep = ~ahead_ep;
+        ahead_ea = ~ahead_ea;
+        ahead_f = ~ahead_f;
       end
     end
 
-    assign value_ep = base_ep + (subtract ? ~step_ep : step_ep) + 27'(subtract);
-    assign value_ea = base_ea + (subtract ? ~step_ea : step_ea) + 27'(subtract);
-    assign value_f = base_f + (subtract ? ~step_f : step_f) + 38'(subtract);
+    always_ff @(posedge clk) begin
+      if (fan_start) begin
+        step_ep <= 27'(row_ep * k);
+        step_ea <= 27'(row_ea * k);
+        step_f <= 38'(row_f * k);
+        carry <= 1'b0;
+      end else if (lift || move) begin
+        step_ep <= ahead_ep;
+        step_ea <= ahead_ea;
+        step_f <= ahead_f;
+        carry <= ahead_subtract;
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (fan_start || move) begin
-        lane_ep[k] <= value_ep;
-        lane_ea[k] <= value_ea;
-        lane_f[k] <= value_f;
+      if (fan_start) begin
+        lane_ep[k] <= org_ep;
+        lane_ea[k] <= org_ea;
+        lane_f[k] <= org_f;
+      end else if (lift || move) begin
+        lane_ep[k] <= lane_ep[k] + step_ep + 27'(carry);
+        lane_ea[k] <= lane_ea[k] + step_ea + 27'(carry);
+        lane_f[k] <= lane_f[k] + step_f + 38'(carry);
       end
     end
 

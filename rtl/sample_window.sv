@@ -4,6 +4,9 @@
 // waits at the pick stage until every word between its lowest and highest
 // needed sample is present. Missing words are fetched one a cycle, and idle
 // read cycles prefetch a target range of sixteen words that follows the walk.
+// The advance of the walk and the lanes is a register, decided one cycle ahead
+// from the words the pick stage will need and the slots that will still hold
+// them.
 module sample_window #(
   parameter int LANES = 2
 ) (
@@ -22,9 +25,8 @@ module sample_window #(
   input  logic [LANES-1:0][7:0] lane_low,
   input  logic [LANES-1:0][7:0] lane_high,
 
-  input  logic                  upd_stall,
+  input  logic                  upd_stall_next,
   output logic                  advance,
-  output logic                  window_ready,
   output logic [511:0]          window_data,
 
   output logic                  lb_rd_en,
@@ -76,7 +78,6 @@ module sample_window #(
     end
   end
 
-  assign advance = !upd_stall && window_ready;
   assign pass = advance && b_valid;
   assign window_busy = owned;
 
@@ -133,6 +134,8 @@ module sample_window #(
       missing[k] = needed[k] && !(tag_valid[k] && tag[k] == need_word[k][7:0]);
     end
   end
+
+  logic window_ready;
 
   assign window_ready = &(~needed | present);
 
@@ -261,6 +264,54 @@ module sample_window #(
       slot_data[fetch_slot[2]] <= capture;
     end
   end
+
+  // Next advance. If we advance now, the pick stage of the next cycle holds
+  // the step now in the lanes' first stage, else the same step again. A slot
+  // counts as present for the new step only if it is neither missing nor
+  // wanted now, because this cycle's read may overwrite either. The rule may
+  // hold a step for a cycle that could have gone, but never passes one whose
+  // words are not all in the window. Both outcomes are formed before the
+  // select, since advance arrives late through its fan-out tree.
+  logic [8:0]       advanced_word [SLOTS];
+  logic [SLOTS-1:0] advanced_needed;
+  logic [SLOTS-1:0] advanced_present;
+  logic [SLOTS-1:0] held_present;
+  logic [SLOTS-1:0] filling;
+  logic             advanced_ready;
+  logic             held_ready;
+  logic             next_ready;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [4:0] upper;
+      upper = {1'b0, union_low[7:4]} + {4'd0, 4'(k) < union_low[3:0]};
+      advanced_word[k] = {upper, 4'(k)};
+      advanced_needed[k] = union_need && advanced_word[k] <= {1'b0, union_high};
+      filling[k] = fill && fetch_slot[2] == 4'(k);
+      held_present[k] = tag_valid[k]
+                     && (data_valid[k] || filling[k])
+                     && tag[k] == need_word[k][7:0];
+      advanced_present[k] = !missing[k]
+                         && !wanted[k]
+                         && tag_valid[k]
+                         && (data_valid[k] || filling[k])
+                         && tag[k] == advanced_word[k][7:0];
+    end
+  end
+
+  assign advanced_ready = &(~advanced_needed | advanced_present);
+  assign held_ready = &(~needed | held_present);
+  assign next_ready = raster_rst || (!fan_claim && (advance ? advanced_ready : held_ready));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= !upd_stall_next && next_ready;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) advance |-> window_ready);
 
   // Half ownership. A claim that meets the first cycle of a rasterizer reset
   // is freed along with it, from the claim's own half number.

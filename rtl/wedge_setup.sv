@@ -232,7 +232,16 @@ module wedge_setup (
     end
   end
 
-  assign fan_start = state == CALC && calc_step == LAST_STEP;
+  // fan_start is high in the cycle of the last step. It loads every walk
+  // register, so it comes straight from a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fan_start <= 1'b0;
+    end else begin
+      fan_start <= !raster_rst && state == CALC && calc_step == LAST_STEP - 5'd1;
+    end
+  end
+
   assign raster_idle = state == IDLE && merge_empty && !window_busy;
 
   // shared multiplier

@@ -4,7 +4,8 @@
 // a merge register block straight away when the queue is empty), then decay.
 // A read-modify-write loaded at edge t is written by its bank at edge t + 5,
 // so nothing is loaded for that bank at edge t + 3 and the bank never has to
-// stall. The lanes stall for a whole step when a queue cannot take its blocks.
+// stall. The lane stall is registered and raised from the queue fills alone,
+// early enough that the steps still in flight always fit.
 module xbar #(
   parameter int LANES = 2
 ) (
@@ -16,6 +17,7 @@ module xbar #(
   input  logic [LANES-1:0][10:0] upd_word,
   input  logic [LANES-1:0][63:0] upd_data,
   output logic                  upd_stall,
+  output logic                  upd_stall_next,
 
   input  logic                  dec_valid,
   input  logic [2:0]            dec_bank,
@@ -56,6 +58,7 @@ module xbar #(
   logic [10:0] queue_word [BANKS][DEPTH];
   logic [63:0] queue_data [BANKS][DEPTH];
   logic [1:0]  queue_head [BANKS];
+  logic [1:0]  queue_tail [BANKS];
   logic [2:0]  queue_count [BANKS];
 
   // read-modify-writes loaded at the last three edges
@@ -71,7 +74,6 @@ module xbar #(
   logic        take_scan [BANKS];
   logic        take_update [BANKS];
   logic        take_decay [BANKS];
-  logic        dequeue [BANKS];
   logic [2:0]  enqueue_count [BANKS];
   logic        entry_write [BANKS][DEPTH];
   logic [RANK_BITS-1:0] entry_rank [BANKS][DEPTH];
@@ -98,15 +100,50 @@ module xbar #(
     end
   end
 
-  // lane stall
+  // Lane stall. The merge register hands over a step in cycle c only if
+  // upd_stall is low, that is if every queue held at most STALL_FILL - 1
+  // blocks in cycle c - 1. The steps of cycles c - 1 and c add at most RANKS
+  // blocks each, and a fill never grows without a handover, so a queue never
+  // holds more than STALL_FILL - 1 + 2 RANKS = DEPTH blocks, counting those
+  // of cycle c as written (2 + 2 = 4 for LANES = 2). The merge register and
+  // the lanes act on the registered signal, and the sample window registers
+  // its advance from upd_stall_next, so no fill reaches the lane register
+  // enables in one cycle.
+  localparam int STALL_FILL = DEPTH + 1 - 2 * RANKS;
+
   always_comb begin
-    upd_stall = 1'b0;
+    upd_stall_next = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if ({1'b0, need[b]} + {1'b0, queue_count[b]} > 4'(DEPTH)) begin
-        upd_stall = 1'b1;
+      if (queue_count[b] >= 3'(STALL_FILL)) begin
+        upd_stall_next = 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_stall <= 1'b0;
+    end else begin
+      upd_stall <= upd_stall_next;
+    end
+  end
+
+  // Decay requests wait in a two-entry buffer at the hub, so that dec_ready
+  // is a register and the handshake with the decay unit, which sits far from
+  // the hub, holds no scheduler logic. The last clear of the pass leaves the
+  // buffer within a few edges, long before wedge setup can send an update.
+  logic        decay_valid;
+  logic [1:0]  decay_fill;
+  logic        decay_read;
+  logic        decay_write;
+  logic [2:0]  decay_bank [2];
+  logic [10:0] decay_word [2];
+  logic        decay_op [2];
+  logic [3:0]  decay_step [2];
+  logic        decay_push;
+  logic        decay_pop;
+
+  assign decay_valid = decay_fill != 2'd0;
 
   // schedulers
   always_comb begin
@@ -117,30 +154,61 @@ module xbar #(
       direct[b] = !upd_stall && need[b] != 3'd0 && !queued[b];
       take_scan[b] = scan_hit[b] && !blocked[b];
       take_update[b] = !blocked[b] && !scan_hit[b] && (queued[b] || direct[b]);
-      take_decay[b] = !blocked[b] && !scan_hit[b] && !queued[b] && !direct[b] && dec_valid && dec_bank == 3'(b);
-      dequeue[b] = take_update[b] && queued[b];
+      take_decay[b] = !blocked[b] && !scan_hit[b] && !queued[b] && !direct[b]
+                   && decay_valid && decay_bank[decay_read] == 3'(b);
     end
   end
 
   assign so_ready = !blocked[so_bank];
-  assign dec_ready = !blocked[dec_bank] && !scan_hit[dec_bank] && !queued[dec_bank] && !direct[dec_bank];
 
-  // Queue writes from the tail. A block that went straight to the bus is
-  // rank 0 and is not queued.
+  // decay buffer
+  always_comb begin
+    decay_pop = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (take_decay[b]) begin
+        decay_pop = 1'b1;
+      end
+    end
+  end
+
+  assign dec_ready = !decay_fill[1];
+  assign decay_push = dec_valid && dec_ready;
+
+  // The entries are written only on a push, so the scheduler's choice moves
+  // the read index alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decay_fill <= 2'd0;
+      decay_read <= 1'b0;
+      decay_write <= 1'b0;
+    end else begin
+      decay_fill <= decay_fill + {1'b0, decay_push} - {1'b0, decay_pop};
+      decay_read <= decay_read ^ decay_pop;
+      decay_write <= decay_write ^ decay_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decay_push) begin
+      decay_bank[decay_write] <= dec_bank;
+      decay_word[decay_write] <= dec_word;
+      decay_op[decay_write] <= dec_op;
+      decay_step[decay_write] <= dec_step;
+    end
+  end
+
+  // Queue writes. Every block of an accepted step is written from the tail,
+  // and a block that went straight to the bus is taken off the head in the
+  // same cycle. The write enables thus depend on the merge register and the
+  // queue registers only, not on the scheduler.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [1:0] tail;
-      logic [2:0] skip;
-      logic [2:0] written;
-      tail = queue_head[b] + queue_count[b][1:0];
-      skip = {2'd0, take_update[b] && direct[b]};
-      written = upd_stall ? 3'd0 : need[b] - skip;
-      enqueue_count[b] = written;
+      enqueue_count[b] = upd_stall ? 3'd0 : need[b];
       for (int e = 0; e < DEPTH; e++) begin
         logic [1:0] offset;
-        offset = 2'(e) - tail;
-        entry_write[b][e] = {1'b0, offset} < written;
-        entry_rank[b][e] = (RANKS > 1) ? RANK_BITS'(offset + skip[1:0]) : '0;
+        offset = 2'(e) - queue_tail[b];
+        entry_write[b][e] = {1'b0, offset} < enqueue_count[b];
+        entry_rank[b][e] = (RANKS > 1) ? RANK_BITS'(offset) : '0;
       end
     end
   end
@@ -149,12 +217,14 @@ module xbar #(
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         queue_head[b] <= 2'd0;
+        queue_tail[b] <= 2'd0;
         queue_count[b] <= 3'd0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        queue_head[b] <= queue_head[b] + {1'b0, dequeue[b]};
-        queue_count[b] <= queue_count[b] + enqueue_count[b] - {2'd0, dequeue[b]};
+        queue_head[b] <= queue_head[b] + {1'b0, take_update[b]};
+        queue_tail[b] <= queue_tail[b] + enqueue_count[b][1:0];
+        queue_count[b] <= queue_count[b] + enqueue_count[b] - {2'd0, take_update[b]};
       end
     end
   end
@@ -197,8 +267,8 @@ module xbar #(
         req_op[b] <= OP_MAX;
         req_word[b] <= incoming_word[b][0];
       end else begin
-        req_op[b] <= dec_op ? OP_CLEAR : OP_DECAY;
-        req_word[b] <= dec_word;
+        req_op[b] <= decay_op[decay_read] ? OP_CLEAR : OP_DECAY;
+        req_word[b] <= decay_word[decay_read];
       end
 
       if (queued[b]) begin
@@ -206,7 +276,7 @@ module xbar #(
       end else if (direct[b]) begin
         req_data[b] <= incoming_data[b][0];
       end else begin
-        req_data[b] <= {60'd0, dec_step};
+        req_data[b] <= {60'd0, decay_step[decay_read]};
       end
     end
   end
@@ -229,10 +299,17 @@ module xbar #(
     ret_data <= data;
   end
 
-  // one scan-out read returns per cycle at most, no bank gets more than RANKS blocks a step
+  // one scan-out read returns per cycle at most, the decay buffer holds two,
+  // no bank gets more than RANKS blocks a step, no queue overflows, the tail
+  // follows head and fill
   assert property (@(posedge clk) disable iff (!rst_n) (rd_valid & (rd_valid - 8'd1)) == 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) decay_fill <= 2'd2);
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) need[b] <= 3'(RANKS));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      {1'b0, queue_count[b]} + {1'b0, enqueue_count[b]} <= 4'(DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      queue_tail[b] == queue_head[b] + queue_count[b][1:0]);
   end
 
 endmodule

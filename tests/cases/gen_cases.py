@@ -539,6 +539,37 @@ def display():
     sc.emit(OP_WAIT_FRAME, (1 << 32) | 300, "300 lines into the current frame")
     sc.write(m.DECAY, 0x0300)
     sc.chip.decay(1)
+
+    sc.step("narrow fans from host table entries, drawn over and over under scan-out reads")
+    # With T[2047] = 43,690 the one-count fan from 4095 to 4096 is as wide as
+    # its box allows. For T[0] = 1024 it fills x blocks 62 to 65 near the
+    # bottom edge, and each turn of the walk gives two covered blocks in a row
+    # to one edge-column bank, which queues behind scan-out reads and decay
+    # passes of step 0. For T[0] = 341 the box is x blocks 63 and 64, two of
+    # every four steps land in each of its banks, and the queues fill until
+    # the lanes stall. Those fans are drawn at level 14 (15 only for a sample
+    # of 255), so that a block that changes while the lanes stall shows
+    # through the repeats.
+    sc.write(m.SINE_ADDR, 2047)
+    sc.write(m.SINE_DATA, 43690)
+    sc.write(m.SINE_ADDR, 0)
+    sc.write(m.SINE_DATA, 1024)
+    sc.write(m.DECAY, 0x0001)
+    sc.wait_frame()
+    for _ in range(16):
+        sc.spoke(4096, beats=360, gap=10, preload=False)
+    sc.terminate(gap=300)
+    sc.wait_idle()
+    sc.write(m.DECAY, 0x0000)
+
+    for k in range(1, 16):
+        sc.write(m.THRESH_BASE + k, 255 if k == 15 else 0)
+    sc.write(m.SINE_ADDR, 0)
+    sc.write(m.SINE_DATA, 341)
+    for _ in range(16):
+        sc.spoke(4096, beats=360, gap=10, preload=False)
+    sc.terminate(gap=300)
+    sc.wait_idle()
     sc.check_frame()
 
     sc.step("display off and on, other blanking")
