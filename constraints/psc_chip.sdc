@@ -128,6 +128,12 @@ if {$psc_mode eq "flow"} {
   # test_mode is a strap, set before the clocks start. Sign-off holds it by
   # case analysis, so its paths into the clock and reset muxes are not timed.
   set_false_path -from [get_ports test_mode]
+
+  # scan_en changes only with the shift clock at 40 ns, where the shift mode
+  # times it. Its setup at the functional period is left out here, so that
+  # repair does not build the 11,000-load enable tree for 90 MHz (the
+  # falling-edge display flops left it 2.2 ns); its hold stays checked.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 if {$shift} {

@@ -1,7 +1,7 @@
 # Electrical repair, legalization and setup repair
 set out $::env(FLOW_OUT)
 set reports $out/reports
-read_db $out/place_global.odb
+read_db $out/scan.odb
 source flow/setup.tcl
 set_dont_use $dont_use_cells
 read_sdc $::env(FLOW_SDC)

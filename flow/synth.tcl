@@ -32,7 +32,11 @@ if {[info exists ::env(SYNTH_NETLIST)]} {
 hierarchy -check -top psc_chip
 
 # Generic synthesis with the units kept apart
-synth -top psc_chip -noabc
+# Wide adders as Kogge-Stone prefix trees: Yosys's default carry chain
+# gave near-ripple 38-bit adders of about 7 ns here, the prefix tree 3.4 ns
+synth -top psc_chip -noabc -run :fine
+techmap -map +/choices/kogge-stone.v -map +/techmap.v
+synth -top psc_chip -noabc -run fine:
 yosys rename -wire
 opt -purge
 techmap -map $platform/cells_latch.v
