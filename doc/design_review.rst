@@ -80,17 +80,17 @@ runs pass at commit 9d3a453.
        in 2,950 um.
      - serious
      - Compact L with the line buffer and sine table R90 on the west
-       edge, derived from the macro outlines and sized from the first
-       synthesis (3.024 mm box, 253.6 um channels).
+       edge, derived from the macro outlines and sized from the
+       synthesis (3.084 mm box, 283.84 um channels).
      - floorplan check (``scripts/check_floorplan.py``) passes at global
-       placement, commit 45d9a3c; the check on the routed design is open
+       placement, commit 128ccba; the check on the routed design is open
    * - DR-8
      - The smallest L for the first layout left 2.6 mm2 for about
        0.77 mm2 of cells, 29% against 53%.
      - serious
      - Compact L, per-bank queues at the hub, only the pipeline registers
-       in the channels; box sized from the first synthesis.
-     - starting utilization 54.4% against 53%; the 60.48 um step of the
+       in the channels; box sized from the synthesis.
+     - starting utilization 50.4% against 53%; the 60.48 um step of the
        box moves it by about 5 points, and the nearest step was taken
    * - DR-9
      - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
@@ -191,10 +191,15 @@ runs pass at commit 9d3a453.
        step rule as a first spoke.
      - ``test=resets`` (spokes before the clear pass has finished)
    * - D-4
-     - The lane stall network fails setup by about 10 ns at placement.
+     - The lane stall network failed setup by about 10 ns at placement.
      - serious
-     - In progress.
-     - timing at placement (open)
+     - Fixed: ``upd_stall`` is a register in ``xbar``, the window advance
+       is decided a cycle ahead and decay requests wait in a buffer at
+       the hub (commit e6fe5bb).
+     - timing at placement: worst slack from -9.92 to -4.36 ns after
+       ``repair_design``, and with prefix adders and the ``scan_en``
+       setup left to the shift mode, ``clk_core`` +0.380 ns after
+       placement (commit 128ccba)
 
 Model check
 -----------

@@ -36,8 +36,8 @@ Views handed over
 
 None of these views has been built from a routed database yet. The flow
 has been run through placement, and the clock tree, routing and the
-hand-off targets are still to come. The die is 3,870.72 um square, from a
-core box of 3,024.00 um (see the design specification, section Floorplan).
+hand-off targets are still to come. The die is 3,931.20 um square, from a
+core box of 3,084.48 um (see the design specification, section Floorplan).
 
 Pads
 ----
@@ -128,15 +128,18 @@ What is measured, estimated and open
 The SRAM timing is taken from the macros' Liberty models, and their layout
 is an abstract until the GDS is merged, so every SRAM figure is an
 estimate. The following are measured and given in the design
-specification: the cell count at first synthesis (67,363 cells with two
-lanes, 2.1 times the early estimate), the starting utilization (54.4%) and
+specification: the cell count after synthesis (70,157 cells with two
+lanes, 2.2 times the early estimate), the starting utilization (50.4%) and
 the longest fan of the sustained workload (2,341 of 3,690 core cycles),
 from which the shortest spoke served without drops follows.
 
 Still open:
 
-- Setup timing of the lane stall network, which fails at placement and is
-  being reworked.
+- Setup timing of the reset path from the ``rst_n`` pin, which misses its
+  11.1 ns maximum delay by 0.941 ns at placement. The register paths of
+  every clock meet setup there (``clk_core`` +0.380 ns, ``disp_clk``
+  +0.131 ns), as given in the run record Placement timing: the stall
+  network, adders and scan_en.
 - The clock tree, routing, routed timing at both corners, the per-bank
   table, power and static IR drop.
 - Placement regions that hold each bank controller in its channel. The

@@ -12,8 +12,8 @@ Every pad cell is 80 x 180 um. The kit's pad cells carry no bond pad, so a
 70 x 70 um bond pad is placed on the outer edge of each one, and the seal ring
 lies 70 um further out. With a core box of side S, the die side is
 S + 2 x 423.36 um and the slot pitch is (die side - 640 um) / 16. For the
-present core box of 3,024.00 um the die is 3,870.72 um and the pitch
-201.92 um.
+present core box of 3,084.48 um the die is 3,931.20 um and the pitch
+205.70 um.
 
 Signal pads use ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut30mA`` for
 outputs, since every output drives a board load of up to 10 pF. Supply pads

@@ -10,10 +10,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set clock_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 
-# SRAM clock pins on clk_core, taken off the net. They are fed by a tree
-# of their own once the register tree is built, because the tree builder
-# would balance them with the registers and they must run 1.0 to 1.2 ns
-# early to cover their input hold (design review DR-9).
+# SRAM clock pins on clk_core, taken off the net. They are hung on the
+# register tree once it is built, because the tree builder would balance
+# them with the registers and they must run 1.0 to 1.2 ns early to cover
+# their input hold (design review DR-9).
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -31,25 +31,34 @@ puts "SRAM clock pins on clk_core: [llength $srams]"
 
 # Register trees. The Liberty fanout limit of 8 holds on clock nets too.
 repair_clock_inverters
-set cts_args {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  -root_buf sg13g2_buf_16 -apply_ndr none -repair_clock_nets}
+set cts_args {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -root_buf sg13g2_buf_16 -apply_ndr none -repair_clock_nets -dont_use_dummy_load -obstruction_aware}
 clock_tree_synthesis {*}$cts_args
 
-# SRAM tree, from a buffer at the clock pad
-set pad_box [[$block findInst u_pad_clk_core] getBBox]
-set root_x [expr {[$pad_box xMax] + 20000}]
-set root_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_sram_root]
-set sram_net [odb::dbNet_create $block clk_sram]
-[$sram_root findITerm A] connect $clock_net
-[$sram_root findITerm X] connect $sram_net
-$sram_root setLocation $root_x $root_y
-$sram_root setPlacementStatus PLACED
-foreach sram $srams {
-  [lindex $sram 1] connect $sram_net
+# The tree builder spans the core's bounding box and can drop buffers in
+# the notch, where there are no rows. Each is moved to the nearer notch
+# edge before legalizing.
+foreach blockage [$block getBlockages] {
+  set notch [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$notch xMin] || [$box yMax] <= [$notch yMin] || [$box xMin] >= [$notch xMax] || [$box yMin] >= [$notch yMax]} {
+      continue
+    }
+    set west [expr {[$box xMax] - [$notch xMin]}]
+    set south [expr {[$box yMax] - [$notch yMin]}]
+    if {$west < $south} {
+      $inst setLocation [expr {[$notch xMin] - [$box getDX]}] [$box yMin]
+    } else {
+      $inst setLocation [$box xMin] [expr {[$notch yMin] - [$box getDY]}]
+    }
+  }
 }
-clock_tree_synthesis {*}$cts_args -clk_nets clk_sram
+detailed_placement -max_displacement {1500 300}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -125,70 +134,134 @@ proc advances {} {
   return $result
 }
 
-# Advance. The target is 1.1 ns at the slow corner. Where the register tree
-# is too short for that, the whole register tree is delayed at its root,
-# which leaves every other timing relation inside clk_core as it was. Then
-# each SRAM that is still too early gets delay cells at its pin. Each delay
-# cell starts as the longest and is swapped for shorter ones while the
-# advance falls below the window.
+# Advance. Each SRAM clock pin is fed by its own buffer from the point of
+# the register tree whose arrival is about 1.1 ns ahead of the registers
+# that talk to that SRAM, taking the nearest such point. The register tree
+# is deep enough that one exists for every SRAM. Delay cells at the pin
+# then trim the advance to within 60 ps of 1.1 ns, which leaves room for
+# the shift when the new cells are legalized. Each delay cell starts as the
+# longest and is swapped for shorter ones while the advance falls below.
 set target 1.1
+set tolerance 0.06
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
+proc pins_of {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins [get_pins $name]
+  }
+  return $pins
+}
+
 proc fit_delay {name measure} {
-  global delay_cells target
+  global delay_cells target tolerance
   foreach cell $delay_cells {
     replace_cell $name $cell
     estimate_parasitics -placement
     set advance [{*}$measure]
-    if {$advance >= $target - 0.1} {
+    if {$advance >= $target - $tolerance} {
       break
     }
   }
   return $advance
 }
 
-proc least_advance {} {
-  return [tcl::mathfunc::min {*}[dict values [advances]]]
-}
-
-set root_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isOutputSignal] && [$iterm getInst] ne $sram_root} {
-    lappend root_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-}
-set least [least_advance]
-set root_delays 0
-while {$least < $target - 0.1 && $root_delays < 16} {
-  incr root_delays
-  set name clk_core_delay_$root_delays
-  insert_buffer -net [$clock_net getName] -load_pins [get_pins $root_loads] -buffer_cell [lindex $delay_cells 0] \
-    -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 + 4 * $root_delays}]] \
-    -buffer_name $name -net_name clk_core_delayed
-  set root_loads [list $name/A]
-  set least [fit_delay $name least_advance]
-  puts "register tree delayed by $root_delays cells: least advance [format %.3f $least] ns"
-}
-
 proc sram_advance {name} {
   return [dict get [advances] $name]
 }
 
+# Register tree nets below the pad, each with its driver's place and arrival
+set tree {}
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        continue
+      }
+      set output [[$cell findITerm X] getNet]
+      set loads [expr {[llength [$output getITerms]] - 1}]
+      set box [$cell getBBox]
+      set arrival [get_property [get_pins [$cell getName]/X] arrival_max_rise]
+      lappend tree [list $output $loads [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+      lappend next $output
+    }
+  }
+  set frontier $next
+}
+puts "register tree nets: [llength $tree]"
+
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set tapped {}
 foreach sram $srams {
   lassign $sram inst iterm port
   set name [$inst getName]
   set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
-  for {set step 0} {$step < 8 && [sram_advance $name] > $target + 0.1} {incr step} {
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set latest [expr {[mean_arrival [dict get $partners $name]] - $target - 0.3}]
+  set buffer [odb::dbInst_create $block $master clk_sram_buffer_[$inst getId]]
+  set net [odb::dbNet_create $block clk_sram_[$inst getId]]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  for {set try 0} {$try < 4} {incr try} {
+    set best {}
+    foreach window {0.4 0.8 1.6 100} {
+      foreach candidate $tree {
+        lassign $candidate tap loads tap_x tap_y arrival
+        set extra [expr {[dict exists $tapped $tap] ? [dict get $tapped $tap] : 0}]
+        if {$loads + $extra >= 8 || $arrival > $latest || $arrival < $latest - $window} {
+          continue
+        }
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+          set best [list $tap $distance]
+        }
+      }
+      if {[llength $best]} {
+        break
+      }
+    }
+    if {![llength $best]} {
+      error "no point of the register tree suits $name"
+    }
+    set previous [[$buffer findITerm A] getNet]
+    if {$previous ne "NULL"} {
+      dict incr tapped $previous -1
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $best 0]
+    dict incr tapped [lindex $best 0]
+    estimate_parasitics -placement
+    set advance [sram_advance $name]
+    if {$advance >= $target - $tolerance} {
+      break
+    }
+    set latest [expr {$latest - ($target - $advance)}]
+  }
+  puts [format "%s: advance %.3f ns at the tap" $name [sram_advance $name]]
+  for {set step 0} {$step < 8 && [sram_advance $name] > $target + $tolerance} {incr step} {
     set delay clk_sram_delay_[$inst getId]_$step
-    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $name/${port}_CLK] \
-      -buffer_cell [lindex $delay_cells 0] -location [list $x $y] -buffer_name $delay -net_name clk_sram_[$inst getId]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $delay]
+    set delayed [odb::dbNet_create $block clk_sram_delayed_[$inst getId]_$step]
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $delayed
+    $iterm connect $delayed
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
     fit_delay $delay [list sram_advance $name]
   }
+  puts [format "%s: advance %.3f ns" $name [sram_advance $name]]
 }
 
-# Placement of the new clock cells, then setup and hold at both corners.
+# Placement of the SRAM clock cells, then setup and hold at both corners.
 # The hold margin covers the gap between estimated and extracted wires.
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
@@ -201,13 +274,38 @@ check_placement -verbose
 # Reports
 estimate_parasitics -placement
 set report [open $reports/cts_clock.txt w]
-puts $report "register tree root delay cells: $root_delays"
 puts $report [format "%-32s %8s %8s %8s" SRAM clock_ns registers_ns advance_ns]
 dict for {name advance} [advances] {
   set port [lindex [lsearch -inline -index 0 -exact [lmap sram $srams {list [[lindex $sram 0] getName] [lindex $sram 2]}] $name] 1]
   set arrival [get_property [get_pins $name/${port}_CLK] arrival_max_rise]
   puts $report [format "%-32s %8.3f %8.3f %8.3f" $name $arrival [expr {$arrival + $advance}] $advance]
 }
+# Whether a register's clock passes an odd number of inverters, which puts
+# its rising arrival half a period later
+proc inverted_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {1} {
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return $inverted
+    }
+    set cell [$source getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return $inverted
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
 set latencies {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -222,11 +320,14 @@ foreach inst [$block getInsts] {
       set clock $name
     }
   }
+  if {[inverted_clock $inst]} {
+    append clock " inverted"
+  }
   dict lappend latencies $clock [get_property $pin arrival_max_rise]
 }
 dict for {clock arrivals} $latencies {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts $report [format "%-8s registers %6d latency min %.3f mean %.3f max %.3f ns" $clock [llength $arrivals] \
+  puts $report [format "%-17s registers %6d latency min %.3f mean %.3f max %.3f ns" $clock [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
 }
 close $report

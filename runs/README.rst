@@ -20,7 +20,7 @@ Area is the standard-cell area.
      - Area (mm2)
    * - synth-1, platform area script
      - 803ae6e
-     - synthesis, global placement
+     - synthesis; size check FAIL (97,745 of at most 96,000 cells)
      - 
      - 
      - 
@@ -29,26 +29,42 @@ Area is the standard-cell area.
      - 1.457
    * - place-1, padded, density 0.62
      - 803ae6e
-     - detailed placement (failed, DPL-0017)
+     - detailed placement, failed (DPL-0017)
      - 
      - 
      - 
      - 
      - 
      - 2.091 placed
-   * - place-2, default ABC, density 0.70
-     - 123c01f
-     - PLACE2_STAGE
-     - PLACE2_WNS
-     - PLACE2_TNS
-     - PLACE2_HOLD
+   * - place-2, default ABC, no regions
+     - 45d9a3c
+     - setup repair, stopped at -9.915 ns
+     - -9.915
+     - -21,066
+     - 
      - not run
      - not run
-     - PLACE2_AREA
+     - 1.42 placed
+   * - place-3, stall registered, prefix adders, scan stitched
+     - 128ccba
+     - detailed placement with timing repair
+     - -0.941 (clk_core +0.380)
+     - -0.941
+     - -0.595 (before the clock tree)
+     - not run
+     - not run
+     - 1.604
 
 Records:
 
-- ``synth_abc_script.rst``: the ABC script against the size limit, and
-  the choice of two lanes
-- ``place_density.rst``: infeasible placement density, cells in the
-  notch, and the core side on the placement grid
+- Synthesis: ABC script and the size limit (synth-1; the choice of two lanes)
+- Global placement: infeasible density and cells in the notch (place-1)
+- Placement: bank controller regions and the legalizer (place-2)
+- Placement timing: the stall network, adders and scan_en (place-2, place-3)
+
+place-3 is ``make place`` at commit 128ccba: 70,157 cells from synthesis,
+core box 3,084.48 um at 50.4% starting utilization (the 60.48 um step
+nearest 53%; 3,024 um would give about 56%), die 3,931.2 um, four scan
+chains of 2,863 to 2,865 flops with six lockup latches. Its worst slack is
+a reset path bounded by the ``rst_n`` pin's 11.1 ns maximum delay; the
+``clk_core`` register paths have +0.380 ns, ``disp_clk`` +0.131 ns.

@@ -83,8 +83,10 @@ Cells by unit with the default script (``build/flow/reports/synth_cells.txt``, c
      - 2,600
 
 ``LANES`` stays at 2. One lane cannot draw a 45 degree fan in a spoke time
-(4,225 steps against 3,690 cycles), and with two lanes the chip holds
-67,000 cells, nearer the planned 32,000 than three lanes would be. The unit
+(4,225 steps against 3,690 cycles), and with two lanes the chip came to
+67,000 cells, nearer the planned 32,000 than three lanes would be. With
+the wide adders later mapped as prefix trees it has 70,157 cells (see the
+record Placement timing: the stall network, adders and scan_en). The unit
 estimates were low: each lane forms three exact functions at 16 pixels and
 picks 16 samples out of a 128-sample window, and the per-bank queues at the
 hub hold 2,400 flops.

@@ -42,3 +42,20 @@ sdc = ["constraints/psc_chip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/psc_chip_shift.sdc"]
+
+# scan, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops by scan flops and stitches four chains from scan_in to scan_out after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the hops between clock trees in the scan chains, open only in shift"
+
+# board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_disp_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
+reason = "the board's 10 pF lies above the 30 mA output pads' Liberty limit of 2.63 pF but inside their delay tables, which reach 30 pF"

@@ -13,47 +13,88 @@ quarter is kept free.
 
 ![placed layout](runs/place.png)
 
+The picture is the placed database of the run `place-3` (commit 128ccba):
+banks along the south edge and above the bottom channel, two banks in the
+north-west arm, line buffer and sine table on the west edge, the empty
+north-east quarter, and the pad ring.
+
 ## Targets and results
 
-FIGURES
+Figures are from the runs named; `runs/README.rst` has the run table and a
+record of each run that decided something.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | clk_core register paths +0.380 ns after placement (estimated wires, ideal clocks); chip WNS -0.941 ns, TNS -0.941 ns, on the `rst_n` pin's 11.1 ns bound | place-3 |
+| Video, SPI, display clocks | 20, 50, 22.222 ns | +16.35 ns (vid_clk), +23.73 ns (spi_sck), +0.131 ns (disp_clk) after placement | place-3 |
+| Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
+| Shortest spoke without drops | (derived) | 1,304 samples | from the wedge time, design specification |
+| Planned size | 64,000 cells, 96,000 at most | 70,157 cells (70,123 by the size check, PASS) | synthesis of place-3 |
+| Starting utilization | 53% of the core left by notch, macros, halos | 50.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-3 |
+| Static IR drop | 3% per rail | not measured yet | |
+| Sign-off on the flat chip | SIGNOFF PASS | not run: no routed database yet | |
+| Per-bank table | positive slack on every bank | not made yet: needs routing | |
+| Pad list and pin map against layout | match | PASS at global placement | floorplan check in CI |
+| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.7% lines and 98.3% branches, mutants 23 of 30 | sign-off function runs |
 
 ## Status
 
-STATUS
+Figures above are from commit 128ccba. RTL is not frozen.
+
+Closed:
+- full-size RTL of every unit, the reference model and the chip bench;
+  all seven bench runs pass under the sign-off command
+- constraints by mode (`func`, `shift`, and the flow's own with the scan
+  enable free), passing the sign-off's early check on the placed database
+- floorplan, pad ring, macro placement, power grid, scan replacement and
+  stitching (four chains), global and detailed placement
+
+Open (each also in `signoff/pending` or `tb/pending` where the sign-off
+command judges it):
+- the `rst_n` pin's 11.1 ns bound into the scan-out reset tree misses by 0.941 ns at placement; hold (-0.595 ns) waits for the clock tree
+- mutants: 23 of 30 caught against a bar of 26 of 30
+- bank controller placement regions: the legalizer could not place them,
+  so the controllers are placed by connectivity
+- clock tree, routing, GDS with seal ring and fill, and the whole sign-off
+  run; the per-bank table, IR drop and the four-state reset simulation
+- the design is 2.2 times the planned 32,000 cells, so the die is 3.93 mm
+  rather than about 3.6 mm
+
+The design is not signed off.
 
 ## Using the repository
 
-The README's test command, run by CI on a clean checkout:
+The test command, which CI runs on a clean checkout:
 
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 flow through global placement, the sign-off's early check of the placed
-database, and the floorplan and scan check (which is also run once on a bad
-settings file and must fail there).
-
-Other targets:
+database, and the floorplan and scan check (which must also fail on the bad
+settings in `tests/cases/floorplan_bad.cfg`).
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow/` |
+| `make synth`, `floorplan`, `place_global`, `scan`, `place` | flow stages, each saving a database under `build/flow/` |
+| `make cts`, `route`, `final` | clock tree, routing and the GDS (not yet run to the end on the full design) |
 | `make check-function` | sign-off lock, design, bench and mutants |
-| `make model` | the Murphi models of the frame-bank pipeline (needs the Debian package `rumur`) |
-| `make cases` | the expected data of the bench, from the reference model |
+| `make check-early`, `check-floorplan` | sign-off early check and the floorplan check on the placed database |
+| `make model` | Murphi models of the frame-bank pipeline (needs the Debian package `rumur`) |
+| `make cases` | the bench's expected data, from the reference model |
 | `tb/run.sh [test ...]` | the chip bench in Verilator, outside the sign-off command |
 | `tests/bank/run.sh` | the directed forwarding bench of the frame banks |
 
 Tools the project needs: the `signoff` command (the project's sign-off;
-only its SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD,
-Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK at
-`$PDK_ROOT/ihp-sg13g2` with the OpenROAD flow's platform files at
-`$FLOW_HOME/platforms/ihp-sg13g2`.
+only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
+OpenROAD, Verilator, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK at
+`$PDK_ROOT/ihp-sg13g2`, and the OpenROAD flow's platform files at
+`$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in place.
 
 ## Documents
 
 - `doc/spec.rst`: design specification, floorplan and clocking
-- `doc/interface.rst`: ports, registers and behaviour
+- `doc/interface.rst`: ports, registers and behaviour, for verification
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
-- `doc/pads.rst` and `doc/pad_list.csv`: the pad list
-- `runs/`: the run table and a record of each run that decided something
+- `doc/pads.rst` and `doc/pad_list.csv`: the pad list, read by the floorplan
+- `runs/`: the run table and the run records
