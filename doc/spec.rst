@@ -17,7 +17,7 @@ pixels per display clock, and a periodic decay pass that lowers every pixel
 by a programmable step. All three share the eight single-port banks through
 a crossbar at the hub, and every bank has the same pipeline depth whatever
 its distance from the hub. The host loads the sine table and the registers
-over SPI. The chip has 67,363 standard cells at first synthesis, ten SRAM
+over SPI. The chip has 70,157 standard cells after synthesis, ten SRAM
 macros and 64 pads, and it is implemented flat as ``psc_chip``. What is
 seen at the ports and registers is defined in the interface specification. This page says how
 it is built, with the floorplan and clocking, and derives the main sizes and
@@ -213,6 +213,11 @@ with E_p0 = E_p(0, 0) and so on. The factor 2 comes from the half-pixel
 coordinates (X2 = 2x - 511, Y2 = 511 - 2y). Every step is an exact integer
 addition, so the lanes reproduce the pixel rule bit for bit.
 
+Setup shares one multiplier and one 38-bit adder over a fixed schedule of
+26 steps. The adder's operands are selected and registered a step before
+the add, to keep the step decode off the carry chain, and the walk is
+started in the last step.
+
 Bounding box. The box is the pixel box of the origin and of the points
 384 (S, C) for p, a and each axis direction inside the fan, widened by one
 pixel, clipped to the frame and rounded out to blocks. The step rule keeps
@@ -259,6 +264,11 @@ registers the block with its 16 nibbles (0 where not covered). A block
 whose nibbles are all 0 is not sent. A pixel whose sample index is at or
 above the spoke's count ``n`` is not covered, so a short spoke never draws
 samples left in the half by an earlier, longer spoke.
+
+The pick takes two stages. The window word of each pixel is registered at
+the advance, and its nibble is selected into the output register, and both
+registers hold during a stall. Wedge setup takes the next spoke only once
+no block of the fan is left in a pick stage or in the merge register.
 
 Worked example. Take p = 1023 and a = 1024, one count either side of 45
 degrees, with ``SPP`` = 0x05A9 (5.66 samples per pixel, so that sample 2,047
@@ -661,7 +671,7 @@ run.
        at both corners after the clock tree.
    * - broadcast register to bank request register
      - About 2.6 mm of buffered wire in one cycle, from the hub to the
-       pins of the farthest bank (B7) in the 3.024 mm box. The
+       pins of the farthest bank (B7) in the 3.084 mm box. The
        same holds for the return path from the farthest read capture
        register to the return bus register.
    * - display outputs
@@ -687,20 +697,20 @@ and its return path (read capture register to return bus register).
 Floorplan
 ---------
 
-The core is an L in a square box of side S = 3,024.00 um whose northeast
-quarter (x and y above 1,512 um) stays empty for the video DAC and supplies
+The core is an L in a square box of side S = 3,084.48 um whose northeast
+quarter (x and y above 1,542.24 um) stays empty for the video DAC and supplies
 of the next revision: no cells, macros, straps or signal routes enter it.
 The banks stand in rows along the core edges with their pin edges facing
 logic channels, the line buffer and sine table stand rotated (R90) along the
 west edge, and the hub sits in the south street at the west mouth of the
 bottom channel. Coordinates are in mm from the core's southwest corner::
 
-    3.024 +---------+---------------+
+    3.084 +---------+---------------+
           | SIN     | B6  pins v    |
           |         +-- NW channel -+      northeast quarter, empty
           | LB      | B5  pins ^    |
           | west    |               |
-    1.512 | street  +---------------+-------------+-------------+
+    1.542 | street  +---------------+-------------+-------------+
           | south   | B3  pins v    | B4  pins v  | B7  pins v  |
           | street  |               |             |             |
           | (hub)   +---------------+-------------+-------------+
@@ -708,7 +718,7 @@ bottom channel. Coordinates are in mm from the core's southwest corner::
           +--------------+-------------+-------------+----------+
           | B0  pins ^   | B1  pins ^  | B2  pins ^  | SE pocket|
     0     +--------------+-------------+-------------+----------+
-          0             0.79          1.59          2.37     3.024
+          0             0.79          1.59          2.37     3.084
 
 Each macro has a 10 um halo in which no cells are placed, and adjacent
 macros stand 10 um apart. The box follows from the macro outlines and the
@@ -722,34 +732,36 @@ cell area.
      - um
    * - core side S
      - the 60.48 um step nearest 53% utilization (see below)
-     - 3,024.00
+     - 3,084.48
    * - arm height S / 2
      - bank row 626.70 + channel + bank row 626.70 + half the 10 um gap
        to the next arm's row
-     - 1,512.00
+     - 1,542.24
    * - channel
-     - S / 2 - 2 x 626.70 - 5, between macro edges (233.60 between the
+     - S / 2 - 2 x 626.70 - 5, between macro edges (263.84 between the
        halos)
-     - 253.60
+     - 283.84
    * - south street
      - S - 3 x 784.48 - 2 x 10, west of B3, B4 and B7
-     - 650.56
+     - 711.04
    * - SE pocket
      - the same width east of B0, B1 and B2, by the bank height
-     - 650.56 x 626.70
+     - 711.04 x 626.70
    * - west street
      - S / 2 - 784.48, west of B5 and B6, holding the line buffer
        (219.77) and the sine table (191.34) along the west edge
-     - 727.52
+     - 757.76
    * - die
      - S + 2 x 423.36 for the core ring, pads, bond pads and seal ring
        (see the Pad list)
-     - 3,870.72
+     - 3,931.20
 
-Size. The first synthesis, with the default ABC script at the core period
-and ``LANES`` = 2, gave 67,363 cells and 1.225 mm2 (see the run record
-Synthesis: ABC script and the size limit). With the flops replaced by scan
-flops the standard-cell area is 1.348 mm2.
+Size. Synthesis with the default ABC script at the core period, wide
+adders mapped as Kogge-Stone prefix trees and ``LANES`` = 2 gives 70,157
+cells and 1.26 mm2 (see the run records Synthesis: ABC script and the size
+limit, and Placement timing: the stall network, adders and scan_en). With
+the ABC buffers removed and the flops replaced by scan flops the
+standard-cell area is 1.387 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -760,56 +772,56 @@ flops the standard-cell area is 1.348 mm2.
      - Cells in all
    * - ``raster_lane``
      - 2
-     - 13,899
-     - 27,798
+     - 14,896
+     - 29,792
    * - ``xbar``
      - 1
-     - 12,447
-     - 12,447
+     - 12,545
+     - 12,545
    * - ``bank_ctrl``
      - 8
-     - 1,461
-     - 11,688
+     - 1,431
+     - 11,448
    * - ``wedge_setup``
      - 1
-     - 5,219
-     - 5,219
+     - 5,338
+     - 5,338
    * - ``sample_window``
      - 1
-     - 3,934
-     - 3,934
+     - 4,387
+     - 4,387
    * - ``raster_walk``
      - 1
-     - 2,265
-     - 2,265
+     - 2,649
+     - 2,649
    * - ``csr``
      - 1
-     - 1,384
-     - 1,384
+     - 1,371
+     - 1,371
    * - ``vid_in``
      - 1
-     - 975
-     - 975
+     - 976
+     - 976
    * - ``scanout``
      - 1
-     - 589
-     - 589
+     - 596
+     - 596
    * - ``blk_merge``
      - 1
      - 384
      - 384
    * - ``half_ctrl``
      - 1
-     - 216
-     - 216
+     - 214
+     - 214
    * - ``spi_if``
      - 1
      - 185
      - 185
    * - ``decay``
      - 1
-     - 139
-     - 139
+     - 132
+     - 132
    * - wrappers and ``psc_core``
      -
      -
@@ -817,23 +829,23 @@ flops the standard-cell area is 1.348 mm2.
    * - total
      -
      -
-     - 67,363
+     - 70,157
 
-The design is 2.1 times the 32,000 cells that the plan estimated. Most of
+The design is 2.2 times the 32,000 cells that the plan estimated. Most of
 the difference lies in the two lanes, which form three exact functions at
 16 pixels and pick 16 samples each out of the window, and in the per-bank
 queues of the hub in ``xbar``. The core box therefore grew from the 2.85 mm
-of the first sketch to 3.024 mm, and the die from about 3.6 mm to 3.87 mm.
+of the first sketch to 3.084 mm, and the die from about 3.6 mm to 3.93 mm.
 
-Utilization. The L covers 0.75 S^2 = 6.858 mm2. Less 4.23 mm2 of macros
-and 0.153 mm2 of halos, 2.475 mm2 are left for cells, and 1.348 mm2 of
-cells fill 54.4% of it. This is the starting utilization in the flow's
-floorplan report, and the floorplan check reads 54.5% on the placed
-design. The side moves in steps of 60.48 um (16 rows of 3.78 um, 126 sites
-of 0.48 um), so that the core edges and the notch at S / 2 lie on whole
-rows and sites. One step moves the utilization by about 5 points (61.2% at
-2,963.52 um, 49.0% at 3,084.48 um), and 3,024.00 um is the side nearest
-53%.
+Utilization. The L covers 0.75 S^2 = 7.136 mm2. Less 4.23 mm2 of macros
+and 0.153 mm2 of halos, 2.753 mm2 are left for cells, and 1.387 mm2 of
+cells fill 50.4% of it. This is the starting utilization in the flow's
+floorplan report, and the floorplan check reads the same 50.4% after
+global placement. The side moves in steps of 60.48 um (16 rows of 3.78 um,
+126 sites of 0.48 um), so that the core edges and the notch at S / 2 lie
+on whole rows and sites. One step moves the utilization by about 5 points
+(56.0% at 3,024.00 um, 45.7% at 3,144.96 um), and 3,084.48 um is the side
+nearest 53%.
 
 .. list-table::
    :header-rows: 1
@@ -843,28 +855,28 @@ rows and sites. One step moves the utilization by about 5 points (61.2% at
      - Units
      - Cell area at synthesis (mm2)
    * - south street (hub)
-     - 0.405
+     - 0.443
      - ``vid_in``, ``half_ctrl``, ``blk_merge``, ``xbar``, ``sample_window``
-     - 0.364
+     - 0.373
    * - west street (with the line buffer and sine table)
-     - 0.767
+     - 0.836
      - ``raster_lane`` x 2, ``raster_walk``, ``wedge_setup``
-     - 0.551
+     - 0.581
    * - bottom channel
-     - 0.719
+     - 0.828
      - ``bank_ctrl`` 0, 1, 2, 3, 4, 7 and the buses
-     - 0.192
+     - 0.191
    * - NW channel
-     - 0.183
+     - 0.207
      - ``bank_ctrl`` 5, 6
      - 0.064
    * - SE pocket
-     - 0.401
+     - 0.439
      - ``scanout``, ``spi_if``, ``csr``, ``decay``
      - 0.053
 
 The cell areas are taken before scan replacement, which adds about 10%.
-The hub no longer fits its street, where ``xbar`` alone takes 0.25 mm2, so
+The hub no longer fits its street, where ``xbar`` alone takes 0.26 mm2, so
 it must spread into the west end of the bottom channel, which has room to
 spare. The pocket holds scan-out, the display output
 registers, SPI and the registers close to the east and south pads. Pads
@@ -872,11 +884,11 @@ whose signals land behind a bank reach the street or the pocket through
 the gap between the core and the pad ring, never through the northeast
 quarter.
 
-Bank controllers. The plan holds each ``bank_ctrl`` (1,461 cells of
+Bank controllers. The plan holds each ``bank_ctrl`` (1,431 cells of
 pipeline registers, forwarding and blend) in front of its bank's pins with a
 placement region, so that the request, write and return paths of every bank
 cross the channel the same way. A region one bank wide needs 83.16 um of
-depth at 60% density, so two facing ones fit in the 233.6 um between the
+depth at 60% density, so two facing ones fit in the 263.84 um between the
 halos, and the request and return buses run along the channel on Metal3 and
 Metal5 with over 500 tracks a layer. With the regions, the legalizer could
 not place the controllers' cells, although every region was filled to only

@@ -277,6 +277,7 @@ module psc_core #(
   logic [11:0]           fan_count;
   logic                  fan_start;
   logic                  merge_empty;
+  logic                  blocks_drained;
   logic                  window_busy;
   logic [6:0]            box_bx_lo;
   logic [6:0]            box_bx_hi;
@@ -325,7 +326,7 @@ module psc_core #(
     .sine_rd_gnt    (sine_rd_gnt),
     .sine_rd_data   (sine_rd_data),
     .fan_done       (half_free),
-    .merge_empty    (merge_empty),
+    .merge_empty    (blocks_drained),
     .window_busy    (window_busy),
     .fan_claim      (fan_claim),
     .fan_half       (fan_half),
@@ -437,6 +438,7 @@ module psc_core #(
   logic [LANES-1:0][2:0]   block_bank;
   logic [LANES-1:0][10:0]  block_word;
   logic [LANES-1:0][63:0]  block_data;
+  logic [LANES-1:0]        pick_busy;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     raster_lane u_lane (
@@ -472,6 +474,7 @@ module psc_core #(
       .need        (lane_need[k]),
       .need_low    (lane_low[k]),
       .need_high   (lane_high[k]),
+      .pick_busy   (pick_busy[k]),
       .out_valid   (block_valid[k]),
       .out_bank    (block_bank[k]),
       .out_word    (block_word[k]),
@@ -501,6 +504,9 @@ module psc_core #(
     .upd_stall  (upd_stall),
     .merge_empty(merge_empty)
   );
+
+  // A fan has left the raster units once no block is in a pick stage either.
+  assign blocks_drained = merge_empty && !(|pick_busy);
 
   // decay and scan-out
   logic        dec_valid;

@@ -1,8 +1,9 @@
 // One rasterizer lane. From the function values at its block origin the lane
 // forms the four row values and the block corner bounds (stage A), the edge
 // coverage and sample index of all 16 pixels (stage B), and then picks the
-// intensities from the sample window into the output register. The edge
-// values arrive minus one, so both edge tests are sign bits.
+// intensities from the sample window in two steps, the word of each pixel
+// (stage C) and then its nibble into the output register. The edge values
+// arrive minus one, so both edge tests are sign bits.
 module raster_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -40,6 +41,8 @@ module raster_lane (
   output logic               need,
   output logic [7:0]         need_low,
   output logic [7:0]         need_high,
+
+  output logic               pick_busy,
 
   output logic               out_valid,
   output logic [2:0]         out_bank,
@@ -178,27 +181,58 @@ module raster_lane (
     end
   end
 
-  // Pick and output register. The window holds every word of the step
-  // whenever advance is high, and advance is never high during a stall, so
-  // the block counts only then. The data load on the smaller stall net.
+  // Pick, stage C. The window holds every word of the step whenever advance
+  // is high, and advance is never high during a stall, so the word of each
+  // pixel is taken only then. Stage C and the output register both hold
+  // during a stall, and the data load on the smaller stall net.
+  logic        c_valid;
+  logic [6:0]  c_bx;
+  logic [6:0]  c_by;
+  logic [15:0] c_covered;
+  logic [2:0]  c_nibble [16];
+  logic [31:0] c_word [16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else if (raster_rst) begin
+      c_valid <= 1'b0;
+    end else if (!upd_stall) begin
+      c_valid <= b_valid && advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!upd_stall) begin
+      c_bx <= b_bx;
+      c_by <= b_by;
+      for (int p = 0; p < 16; p++) begin
+        c_covered[p] <= b_inside[p] && !b_sample[p][12] && b_sample[p][11:0] < count;
+        c_nibble[p] <= b_sample[p][2:0];
+        c_word[p] <= window_data[32*b_sample[p][6:3] +: 32];
+      end
+    end
+  end
+
+  assign pick_busy = c_valid;
+
+  // output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (raster_rst) begin
       out_valid <= 1'b0;
     end else if (!upd_stall) begin
-      out_valid <= b_valid && advance;
+      out_valid <= c_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!upd_stall) begin
-      out_bank <= {b_by[0], b_bx[1:0]};
-      out_word <= {b_by[6:1], b_bx[6:2]};
+      out_bank <= {c_by[0], c_bx[1:0]};
+      out_word <= {c_by[6:1], c_bx[6:2]};
       for (int p = 0; p < 16; p++) begin
-        logic covered;
-        covered = b_inside[p] && !b_sample[p][12] && b_sample[p][11:0] < count;
-        out_data[4*p +: 4] <= covered ? window_data[4*b_sample[p][6:0] +: 4] : 4'd0;
+        out_data[4*p +: 4] <= c_covered[p] ? c_word[p][4*c_nibble[p] +: 4] : 4'd0;
       end
     end
   end

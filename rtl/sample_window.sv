@@ -120,16 +120,14 @@ module sample_window #(
 
   // demand from the pick stage
   logic [8:0]       need_word [SLOTS];
+  logic [SLOTS-1:0] need_range;
   logic [SLOTS-1:0] needed;
   logic [SLOTS-1:0] present;
   logic [SLOTS-1:0] missing;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      logic [4:0] upper;
-      upper = {1'b0, b_low[7:4]} + {4'd0, 4'(k) < b_low[3:0]};
-      need_word[k] = {upper, 4'(k)};
-      needed[k] = b_need && need_word[k] <= {1'b0, b_high};
+      needed[k] = b_need && need_range[k];
       present[k] = tag_valid[k] && data_valid[k] && tag[k] == need_word[k][7:0];
       missing[k] = needed[k] && !(tag_valid[k] && tag[k] == need_word[k][7:0]);
     end
@@ -156,15 +154,28 @@ module sample_window #(
     end
   end
 
-  // Read issue: demand misses first, then the prefetch in rising word order
-  // from the bottom of the target range.
-  logic             issue;
-  logic [3:0]       issue_slot;
-  logic [7:0]       issue_word;
+  // read pipeline stages, issue to slot write
+  logic        fetch_valid [2];
+  logic [3:0]  fetch_slot [3];
+  logic [7:0]  fetch_word [2];
+
+  // Prefetch candidate, the lowest wanted word from the bottom of the target
+  // range, chosen a cycle ahead to keep the search off the tag write. The
+  // candidate in hand is left out of the search, and it is dropped if last
+  // cycle's read went to its slot or the pick stage now needs the slot.
   logic [SLOTS-1:0] wanted_rotated;
   logic [3:0]       wanted_first;
+  logic [4:0]       search_sum;
+  logic [3:0]       search_slot;
+  logic             candidate_valid;
+  logic [3:0]       candidate_slot;
+  logic [SLOTS-1:0] candidate_hot;
+  logic [7:0]       candidate_word;
+  logic             candidate_ok;
+  logic [SLOTS-1:0] searched;
 
-  assign wanted_rotated = (wanted >> target_low[3:0]) | (wanted << (5'd16 - {1'b0, target_low[3:0]}));
+  assign searched = wanted & ~(candidate_valid ? candidate_hot : '0);
+  assign wanted_rotated = (searched >> target_low[3:0]) | (searched << (5'd16 - {1'b0, target_low[3:0]}));
 
   always_comb begin
     wanted_first = 4'd0;
@@ -174,6 +185,36 @@ module sample_window #(
       end
     end
   end
+
+  // The search wraps past slot 15 exactly when the slot lies below the
+  // bottom of the target range, which then continues in the next block.
+  assign search_sum = {1'b0, wanted_first} + {1'b0, target_low[3:0]};
+  assign search_slot = search_sum[3:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (raster_rst || fan_claim) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= owned && |searched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_slot <= search_slot;
+    candidate_hot <= SLOTS'(1) << search_slot;
+    candidate_word <= {target_low[7:4] + {3'd0, search_sum[4]}, search_slot};
+  end
+
+  assign candidate_ok = candidate_valid
+                     && !(fetch_valid[0] && fetch_slot[0] == candidate_slot)
+                     && !(|(needed & candidate_hot));
+
+  // read issue, demand misses first
+  logic       issue;
+  logic [3:0] issue_slot;
+  logic [7:0] issue_word;
 
   always_comb begin
     issue = 1'b0;
@@ -188,38 +229,34 @@ module sample_window #(
           end
         end
         issue_word = need_word[issue_slot][7:0];
-      end else if (|wanted) begin
+      end else if (candidate_ok) begin
         issue = 1'b1;
-        issue_slot = wanted_first + target_low[3:0];
-        issue_word = prefetch_word[issue_slot][7:0];
+        issue_slot = candidate_slot;
+        issue_word = candidate_word;
       end
     end
   end
 
   // Read pipeline: address register, macro, capture register at the second
   // edge, then the slot write.
-  logic        fetch_valid [3];
-  logic [3:0]  fetch_slot [3];
-  logic [7:0]  fetch_word [3];
   logic [31:0] capture;
   logic        fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_rd_en <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         fetch_valid[i] <= 1'b0;
       end
     end else if (raster_rst || fan_claim) begin
       lb_rd_en <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         fetch_valid[i] <= 1'b0;
       end
     end else begin
       lb_rd_en <= issue;
       fetch_valid[0] <= issue;
       fetch_valid[1] <= fetch_valid[0];
-      fetch_valid[2] <= fetch_valid[1];
     end
   end
 
@@ -230,13 +267,26 @@ module sample_window #(
     fetch_slot[1] <= fetch_slot[0];
     fetch_word[1] <= fetch_word[0];
     fetch_slot[2] <= fetch_slot[1];
-    fetch_word[2] <= fetch_word[1];
     capture <= lb_rd_data;
   end
 
   // A word is written only if its slot still carries its tag, so a read that
-  // was overtaken by a newer one for the same slot is dropped.
-  assign fill = fetch_valid[2] && tag_valid[fetch_slot[2]] && tag[fetch_slot[2]] == fetch_word[2];
+  // was overtaken by a newer one for the same slot is dropped. The test is
+  // made a cycle ahead, on the tags as this cycle's issue leaves them, to keep
+  // it off the advance decision. A read issued to the slot never carries the
+  // word the slot is tagged with, so it always drops the fill.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 1'b0;
+    end else if (raster_rst || fan_claim) begin
+      fill <= 1'b0;
+    end else begin
+      fill <= fetch_valid[1]
+           && tag_valid[fetch_slot[1]]
+           && tag[fetch_slot[1]] == fetch_word[1]
+           && !(issue && issue_slot == fetch_slot[1]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,12 +317,14 @@ module sample_window #(
 
   // Next advance. If we advance now, the pick stage of the next cycle holds
   // the step now in the lanes' first stage, else the same step again. A slot
-  // counts as present for the new step only if it is neither missing nor
-  // wanted now, because this cycle's read may overwrite either. The rule may
-  // hold a step for a cycle that could have gone, but never passes one whose
-  // words are not all in the window. Both outcomes are formed before the
-  // select, since advance arrives late through its fan-out tree.
+  // counts as present for the new step only if it is neither missing nor the
+  // prefetch candidate now, because this cycle's read may overwrite either.
+  // The rule may hold a step for a cycle that could have gone, but never
+  // passes one whose words are not all in the window. Both outcomes are
+  // formed before the select, since advance arrives late through its fan-out
+  // tree.
   logic [8:0]       advanced_word [SLOTS];
+  logic [SLOTS-1:0] advanced_range;
   logic [SLOTS-1:0] advanced_needed;
   logic [SLOTS-1:0] advanced_present;
   logic [SLOTS-1:0] held_present;
@@ -286,16 +338,26 @@ module sample_window #(
       logic [4:0] upper;
       upper = {1'b0, union_low[7:4]} + {4'd0, 4'(k) < union_low[3:0]};
       advanced_word[k] = {upper, 4'(k)};
-      advanced_needed[k] = union_need && advanced_word[k] <= {1'b0, union_high};
+      advanced_range[k] = advanced_word[k] <= {1'b0, union_high};
+      advanced_needed[k] = union_need && advanced_range[k];
       filling[k] = fill && fetch_slot[2] == 4'(k);
       held_present[k] = tag_valid[k]
                      && (data_valid[k] || filling[k])
                      && tag[k] == need_word[k][7:0];
       advanced_present[k] = !missing[k]
-                         && !wanted[k]
+                         && !(candidate_valid && candidate_hot[k])
                          && tag_valid[k]
                          && (data_valid[k] || filling[k])
                          && tag[k] == advanced_word[k][7:0];
+    end
+  end
+
+  // The words of the pick stage are registered with the step, so that the
+  // demand fetch starts from registers.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      need_word <= advanced_word;
+      need_range <= advanced_range;
     end
   end
 

@@ -1,6 +1,6 @@
 // Wedge setup for one spoke. We take a spoke from half_ctrl, apply the
 // azimuth step rule, read sine and cosine of both azimuths, and then run a
-// fixed 24-step schedule on one multiplier and one adder that forms the edge
+// fixed 26-step schedule on one multiplier and one adder that forms the edge
 // and range coefficients, the bounding box and the function values at the
 // box origin. The walk is started and we wait until its last block has left
 // the merge register before the next spoke is taken.
@@ -68,7 +68,7 @@ module wedge_setup (
     WALK
   } state_t;
 
-  localparam logic [4:0] LAST_STEP = 5'd23;
+  localparam logic [4:0] LAST_STEP = 5'd25;
 
   state_t      state;
   logic [4:0]  calc_step;
@@ -332,11 +332,11 @@ module wedge_setup (
         mul_x_next = 12'(origin_y2);
         mul_y_next = cos_a;
       end
-      5'd19: begin
+      5'd20: begin
         mul_x_next = $signed({1'b0, spp_fan});
         mul_y_next = $signed({3'b000, origin_g[13:0]});
       end
-      5'd20: begin
+      5'd21: begin
         mul_x_next = $signed({1'b0, spp_fan});
         mul_y_next = 17'($signed(origin_g[27:14]));
       end
@@ -358,66 +358,74 @@ module wedge_setup (
   logic [32:0] cross_a;
   logic [32:0] cross_b;
 
-  // shared adder
+  // Shared adder. The operands are selected and registered one step ahead
+  // of the add, so every sum is written a step after its operands were taken.
+  logic signed [37:0] alu_a_next;
+  logic signed [37:0] alu_b_next;
   logic signed [37:0] alu_a;
   logic signed [37:0] alu_b;
   logic signed [37:0] alu_sum;
 
   always_comb begin
-    alu_a = '0;
-    alu_b = '0;
+    alu_a_next = '0;
+    alu_b_next = '0;
     case (calc_step)
       5'd3: begin
-        alu_a = 38'(product) <<< 11;
-        alu_b = 38'(hold);
+        alu_a_next = 38'(product) <<< 11;
+        alu_b_next = 38'(hold);
       end
       5'd5: begin
-        alu_a = 38'(product) <<< 11;
-        alu_b = 38'(hold);
+        alu_a_next = 38'(product) <<< 11;
+        alu_b_next = 38'(hold);
       end
       5'd8: begin
-        alu_a = (cos_p > 0) ? 38'(cos_p6) : '0;
-        alu_b = (sin_p > 0) ? 38'(sin_p6) : '0;
+        alu_a_next = (cos_p > 0) ? 38'(cos_p6) : '0;
+        alu_b_next = (sin_p > 0) ? 38'(sin_p6) : '0;
       end
       5'd10: begin
-        alu_a = (cos_a < 0) ? 38'(cos_a6) : '0;
-        alu_b = (sin_a < 0) ? 38'(sin_a6) : '0;
+        alu_a_next = (cos_a < 0) ? 38'(cos_a6) : '0;
+        alu_b_next = (sin_a < 0) ? 38'(sin_a6) : '0;
       end
       5'd11: begin
-        alu_a = 38'(fx) <<< 2;
-        alu_b = 38'(fx) <<< 1;
+        alu_a_next = 38'(fx) <<< 2;
+        alu_b_next = 38'(fx) <<< 1;
       end
       5'd12: begin
-        alu_a = 38'(fy) <<< 2;
-        alu_b = 38'(fy) <<< 1;
-      end
-      5'd13: begin
-        alu_a = (fx < 0) ? 38'(fx6) : '0;
-        alu_b = (fy < 0) ? 38'(fy6) : '0;
+        alu_a_next = 38'(fy) <<< 2;
+        alu_b_next = 38'(fy) <<< 1;
       end
       5'd14: begin
-        alu_a = 38'(hold);
-        alu_b = ~38'(product);
+        alu_a_next = 38'(hold);
+        alu_b_next = ~38'(product);
       end
       5'd15: begin
-        alu_a = (fx > 0) ? 38'(fx6) : '0;
-        alu_b = (fy > 0) ? 38'(fy6) : '0;
+        alu_a_next = (fx < 0) ? 38'(fx6) : '0;
+        alu_b_next = (fy < 0) ? 38'(fy6) : '0;
       end
       5'd16: begin
-        alu_a = 38'(hold);
-        alu_b = ~38'(product);
+        alu_a_next = 38'(hold);
+        alu_b_next = ~38'(product);
+      end
+      5'd17: begin
+        alu_a_next = (fx > 0) ? 38'(fx6) : '0;
+        alu_b_next = (fy > 0) ? 38'(fy6) : '0;
       end
       5'd18: begin
-        alu_a = 38'(hold);
-        alu_b = 38'(product);
+        alu_a_next = 38'(hold);
+        alu_b_next = 38'(product);
       end
-      5'd22: begin
-        alu_a = 38'(product) <<< 14;
-        alu_b = 38'(hold);
+      5'd23: begin
+        alu_a_next = 38'(product) <<< 14;
+        alu_b_next = 38'(hold);
       end
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    alu_a <= alu_a_next;
+    alu_b <= alu_b_next;
   end
 
   assign alu_sum = alu_a + alu_b;
@@ -428,39 +436,43 @@ module wedge_setup (
     if (state == CALC) begin
       case (calc_step)
         5'd2: hold <= product;
-        5'd3: cross_a <= 33'(alu_sum);
-        5'd4: hold <= product;
-        5'd5: cross_b <= 33'(alu_sum);
-        5'd6: cos_p6 <= 20'(product);
+        5'd4: begin
+          hold <= product;
+          cross_a <= 33'(alu_sum);
+        end
+        5'd6: begin
+          cos_p6 <= 20'(product);
+          cross_b <= 33'(alu_sum);
+        end
         5'd7: sin_p6 <= 20'(product);
-        5'd8: begin
-          cos_a6 <= 20'(product);
+        5'd8: cos_a6 <= 20'(product);
+        5'd9: begin
+          sin_a6 <= 20'(product);
           corner_ep <= 21'(alu_sum);
         end
-        5'd9: sin_a6 <= 20'(product);
-        5'd10: begin
-          fx <= 28'(product);
-          corner_ea <= 21'(alu_sum);
-        end
+        5'd10: fx <= 28'(product);
         5'd11: begin
           fy <= 28'(product);
-          fx6 <= 31'(alu_sum);
+          corner_ea <= 21'(alu_sum);
         end
-        5'd12: fy6 <= 31'(alu_sum);
+        5'd12: fx6 <= 31'(alu_sum);
         5'd13: begin
           hold <= product;
-          corner_fmin <= 32'(alu_sum);
+          fy6 <= 31'(alu_sum);
         end
-        5'd14: org_ep <= 27'(alu_sum);
         5'd15: begin
           hold <= product;
-          corner_fmax <= 32'(alu_sum);
+          org_ep <= 27'(alu_sum);
         end
-        5'd16: org_ea <= 27'(alu_sum);
-        5'd17: hold <= product;
-        5'd18: origin_g <= 28'(alu_sum);
-        5'd21: hold <= product;
-        5'd22: org_f <= alu_sum;
+        5'd16: corner_fmin <= 32'(alu_sum);
+        5'd17: begin
+          hold <= product;
+          org_ea <= 27'(alu_sum);
+        end
+        5'd18: corner_fmax <= 32'(alu_sum);
+        5'd19: origin_g <= 28'(alu_sum);
+        5'd22: hold <= product;
+        5'd24: org_f <= alu_sum;
         default: begin
         end
       endcase
