@@ -54,6 +54,15 @@ Area is the standard-cell area.
      - not run
      - not run
      - 1.604
+   * - place-4, wedge setup operands registered, two-stage pick
+     - 1f5ad2e
+     - detailed placement with timing repair
+     - -1.193 (clk_core +0.114)
+     - -1.193
+     - -0.584 (before the clock tree)
+     - not run
+     - not run
+     - 1.73
 
 Records:
 
@@ -62,7 +71,13 @@ Records:
 - Placement: bank controller regions and the legalizer (place-2)
 - Placement timing: the stall network, adders and scan_en (place-2, place-3)
 
-place-3 is ``make place`` at commit 128ccba: 70,157 cells from synthesis,
+place-4 is ``make place`` at commit 1f5ad2e: 74,642 cells from
+synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan
+chains of 3,200 to 3,202 flops with eight lockup latches. Its one failing
+endpoint is the core reset's release into a falling-edge display register,
+half a cycle through the reset buffer tree.
+
+place-3 was ``make place`` at commit 128ccba: 70,157 cells from synthesis,
 core box 3,084.48 um at 50.4% starting utilization (the 60.48 um step
 nearest 53%; 3,024 um would give about 56%), die 3,931.2 um, four scan
 chains of 2,863 to 2,865 flops with six lockup latches. Its worst slack is

@@ -68,6 +68,16 @@ out and keeps its hold.
      - -0.941
      - -0.941
      - 1
+   * - after repair_design, wedge setup operands registered, two-stage pick
+     - 1f5ad2e
+     - -1.07
+     - -8.7
+     - 18
+   * - place-4, after repair_timing
+     - 1f5ad2e
+     - -1.193
+     - -1.193
+     - 1
 
 In the last row the ``clk_core`` register paths have +0.380 ns,
 ``disp_clk`` +0.131 ns, ``vid_clk`` +16.35 ns and ``spi_sck`` +23.73 ns.
@@ -75,3 +85,20 @@ The one endpoint left is the ``rst_n`` pin's 11.1 ns bound into a
 scan-out register's reset, through ``reset_sync``'s output gate and its
 buffer tree (9.8 ns of buffers). Hold before the clock tree reads
 -0.595 ns; it is repaired after the tree.
+
+Second round (commit 1f5ad2e). With the prefix adders, the paths left
+after ``repair_design`` were the wedge setup's shared adder behind its step
+decode, the lanes' sample pick and the window's fill and prefetch tests
+(-2.35 ns, 413 endpoints). The adder's operands are now selected and
+registered a step ahead, each lane picks over two stages, and the window
+decides prefetch and fill a cycle ahead. After ``repair_design`` 18
+endpoints failed (-1.07 ns), none of them in logic depth; synthesis grew
+from 70,157 to 74,642 cells.
+
+After ``repair_timing`` (place-4) the ``clk_core`` register paths have
++0.114 ns, ``disp_clk`` +0.274 ns, ``vid_clk`` +16.35 ns and ``spi_sck``
++23.88 ns. The one endpoint left is the core reset's release into a
+falling-edge display register (``u_core.u_scanout.disp_line_start``),
+half a cycle through the reset buffer tree. The register paths lost
+0.27 ns against place-3 after repair, though they started 1.3 ns better;
+the larger design placed at 54.4% against 50.4%. The reset path is open.

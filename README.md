@@ -13,7 +13,7 @@ quarter is kept free.
 
 ![placed layout](runs/place.png)
 
-The picture is the placed database of the run `place-3` (commit 128ccba):
+The picture is the placed database of the run `place-4` (commit 1f5ad2e):
 banks along the south edge and above the bottom channel, two banks in the
 north-west arm, line buffer and sine table on the west edge, the empty
 north-east quarter, and the pad ring.
@@ -25,12 +25,12 @@ record of each run that decided something.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | clk_core register paths +0.380 ns after placement (estimated wires, ideal clocks); chip WNS -0.941 ns, TNS -0.941 ns, on the `rst_n` pin's 11.1 ns bound | place-3 |
-| Video, SPI, display clocks | 20, 50, 22.222 ns | +16.35 ns (vid_clk), +23.73 ns (spi_sck), +0.131 ns (disp_clk) after placement | place-3 |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | clk_core register paths +0.114 ns after placement (estimated wires, ideal clocks); chip WNS -1.193 ns, TNS -1.193 ns, on one reset release path | place-4 |
+| Video, SPI, display clocks | 20, 50, 22.222 ns | +16.35 ns (vid_clk), +23.88 ns (spi_sck), +0.274 ns (disp_clk) after placement | place-4 |
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
 | Shortest spoke without drops | (derived) | 1,304 samples | from the wedge time, design specification |
-| Planned size | 64,000 cells, 96,000 at most | 70,157 cells (70,123 by the size check, PASS) | synthesis of place-3 |
-| Starting utilization | 53% of the core left by notch, macros, halos | 50.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-3 |
+| Planned size | 64,000 cells, 96,000 at most | 74,642 cells; the size check passed at 70,123 on place-3 and was not rerun | synthesis of place-4 |
+| Starting utilization | 53% of the core left by notch, macros, halos | 54.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-4 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Sign-off on the flat chip | SIGNOFF PASS | not run: no routed database yet | |
 | Per-bank table | positive slack on every bank | not made yet: needs routing | |
@@ -39,7 +39,7 @@ record of each run that decided something.
 
 ## Status
 
-Figures above are from commit 128ccba. RTL is not frozen.
+Figures above are from commit 1f5ad2e unless the run column says otherwise. RTL is not frozen.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
@@ -51,13 +51,13 @@ Closed:
 
 Open (each also in `signoff/pending` or `tb/pending` where the sign-off
 command judges it):
-- the `rst_n` pin's 11.1 ns bound into the scan-out reset tree misses by 0.941 ns at placement; hold (-0.595 ns) waits for the clock tree
+- the core reset's release into the falling-edge display registers (half a cycle through the reset tree) misses by 1.193 ns at placement; hold (-0.584 ns) waits for the clock tree
 - mutants: 23 of 30 caught against a bar of 26 of 30
 - bank controller placement regions: the legalizer could not place them,
   so the controllers are placed by connectivity
 - clock tree, routing, GDS with seal ring and fill, and the whole sign-off
   run; the per-bank table, IR drop and the four-state reset simulation
-- the design is 2.2 times the planned 32,000 cells, so the die is 3.93 mm
+- the design is 2.3 times the planned 32,000 cells, so the die is 3.93 mm
   rather than about 3.6 mm
 
 The design is not signed off.
