@@ -134,6 +134,11 @@ if {$psc_mode eq "flow"} {
   # repair does not build the 11,000-load enable tree for 90 MHz (the
   # falling-edge display flops left it 2.2 ns); its hold stays checked.
   set_false_path -setup -from [get_ports scan_en]
+
+  # scan_in likewise feeds only the chain heads, which shift at 40 ns; the
+  # head of one chain is a falling-edge display register, which left it
+  # half a functional cycle here. Its hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 if {$shift} {
