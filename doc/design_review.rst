@@ -83,15 +83,15 @@ runs pass at commit 9d3a453.
        edge, derived from the macro outlines and sized from the
        synthesis (3.084 mm box, 283.84 um channels).
      - floorplan check (``scripts/check_floorplan.py``) passes at global
-       placement, commit 128ccba; the check on the routed design is open
+       placement, commit 1f5ad2e; the check on the routed design is open
    * - DR-8
      - The smallest L for the first layout left 2.6 mm2 for about
        0.77 mm2 of cells, 29% against 53%.
      - serious
      - Compact L, per-bank queues at the hub, only the pipeline registers
        in the channels; box sized from the synthesis.
-     - starting utilization 50.4% against 53%; the 60.48 um step of the
-       box moves it by about 5 points, and the nearest step was taken
+     - starting utilization 54.4% against 53%; the 60.48 um step of the
+       box moves it by 5 to 6 points, and the nearest step was taken
    * - DR-9
      - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
        gives about -0.4 ns on 1,400 inputs; negative setup was read as
@@ -195,11 +195,18 @@ runs pass at commit 9d3a453.
      - serious
      - Fixed: ``upd_stall`` is a register in ``xbar``, the window advance
        is decided a cycle ahead and decay requests wait in a buffer at
-       the hub (commit e6fe5bb).
+       the hub (commit e6fe5bb). Later the wedge setup adder's operands
+       were registered a step ahead and each lane's sample pick was split
+       over two stages (commit 1f5ad2e).
      - timing at placement: worst slack from -9.92 to -4.36 ns after
        ``repair_design``, and with prefix adders and the ``scan_en``
        setup left to the shift mode, ``clk_core`` +0.380 ns after
-       placement (commit 128ccba)
+       placement (commit 128ccba). With the registered operands and the
+       two-stage pick, -1.07 ns on 18 endpoints after ``repair_design``
+       and ``clk_core`` +0.114 ns after placement (commit 1f5ad2e). The
+       flow's SDC then left the setup of ``scan_in`` at the functional
+       period to the shift mode, as for ``scan_en``, and placement met
+       setup everywhere: worst slack +0.115 ns (place-5).
 
 Model check
 -----------

@@ -128,18 +128,18 @@ What is measured, estimated and open
 The SRAM timing is taken from the macros' Liberty models, and their layout
 is an abstract until the GDS is merged, so every SRAM figure is an
 estimate. The following are measured and given in the design
-specification: the cell count after synthesis (70,157 cells with two
-lanes, 2.2 times the early estimate), the starting utilization (50.4%) and
+specification: the cell count after synthesis (74,642 cells with two
+lanes, 2.3 times the early estimate), the starting utilization (54.4%) and
 the longest fan of the sustained workload (2,341 of 3,690 core cycles),
 from which the shortest spoke served without drops follows.
 
 Still open:
 
-- Setup timing of the reset path from the ``rst_n`` pin, which misses its
-  11.1 ns maximum delay by 0.941 ns at placement. The register paths of
-  every clock meet setup there (``clk_core`` +0.380 ns, ``disp_clk``
-  +0.131 ns), as given in the run record Placement timing: the stall
-  network, adders and scan_en.
+- Timing beyond placement. At placement every clock meets setup at the
+  slow corner (worst slack +0.115 ns, ``clk_core`` register paths
+  +0.114 ns, ``disp_clk`` +0.274 ns), as given in the run record
+  Placement timing: the stall network, adders and scan_en. Hold
+  (-0.584 ns) is repaired after the clock tree, which is not built yet.
 - The clock tree, routing, routed timing at both corners, the per-bank
   table, power and static IR drop.
 - Placement regions that hold each bank controller in its channel. The

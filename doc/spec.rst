@@ -17,7 +17,7 @@ pixels per display clock, and a periodic decay pass that lowers every pixel
 by a programmable step. All three share the eight single-port banks through
 a crossbar at the hub, and every bank has the same pipeline depth whatever
 its distance from the hub. The host loads the sine table and the registers
-over SPI. The chip has 70,157 standard cells after synthesis, ten SRAM
+over SPI. The chip has 74,642 standard cells after synthesis, ten SRAM
 macros and 64 pads, and it is implemented flat as ``psc_chip``. What is
 seen at the ports and registers is defined in the interface specification. This page says how
 it is built, with the floorplan and clocking, and derives the main sizes and
@@ -757,11 +757,11 @@ cell area.
      - 3,931.20
 
 Size. Synthesis with the default ABC script at the core period, wide
-adders mapped as Kogge-Stone prefix trees and ``LANES`` = 2 gives 70,157
-cells and 1.26 mm2 (see the run records Synthesis: ABC script and the size
+adders mapped as Kogge-Stone prefix trees and ``LANES`` = 2 gives 74,642
+cells and 1.35 mm2 (see the run records Synthesis: ABC script and the size
 limit, and Placement timing: the stall network, adders and scan_en). With
 the ABC buffers removed and the flops replaced by scan flops the
-standard-cell area is 1.387 mm2.
+standard-cell area is 1.497 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -772,40 +772,40 @@ standard-cell area is 1.387 mm2.
      - Cells in all
    * - ``raster_lane``
      - 2
-     - 14,896
-     - 29,792
+     - 17,140
+     - 34,280
    * - ``xbar``
      - 1
-     - 12,545
-     - 12,545
+     - 12,592
+     - 12,592
    * - ``bank_ctrl``
      - 8
      - 1,431
      - 11,448
    * - ``wedge_setup``
      - 1
-     - 5,338
-     - 5,338
+     - 5,396
+     - 5,396
    * - ``sample_window``
      - 1
-     - 4,387
-     - 4,387
+     - 4,282
+     - 4,282
    * - ``raster_walk``
      - 1
      - 2,649
      - 2,649
    * - ``csr``
      - 1
-     - 1,371
-     - 1,371
+     - 1,357
+     - 1,357
    * - ``vid_in``
      - 1
-     - 976
-     - 976
+     - 979
+     - 979
    * - ``scanout``
      - 1
-     - 596
-     - 596
+     - 602
+     - 602
    * - ``blk_merge``
      - 1
      - 384
@@ -825,26 +825,26 @@ standard-cell area is 1.387 mm2.
    * - wrappers and ``psc_core``
      -
      -
-     - 140
+     - 142
    * - total
      -
      -
-     - 70,157
+     - 74,642
 
-The design is 2.2 times the 32,000 cells that the plan estimated. Most of
+The design is 2.3 times the 32,000 cells that the plan estimated. Most of
 the difference lies in the two lanes, which form three exact functions at
-16 pixels and pick 16 samples each out of the window, and in the per-bank
-queues of the hub in ``xbar``. The core box therefore grew from the 2.85 mm
+16 pixels and pick 16 samples each out of the window over two stages, and
+in the per-bank queues of the hub in ``xbar``. The core box therefore grew from the 2.85 mm
 of the first sketch to 3.084 mm, and the die from about 3.6 mm to 3.93 mm.
 
-Utilization. The L covers 0.75 S^2 = 7.136 mm2. Less 4.23 mm2 of macros
-and 0.153 mm2 of halos, 2.753 mm2 are left for cells, and 1.387 mm2 of
-cells fill 50.4% of it. This is the starting utilization in the flow's
-floorplan report, and the floorplan check reads the same 50.4% after
+Utilization. The L covers 0.75 S^2 = 7.136 mm2. Less 4.234 mm2 of macros
+and 0.149 mm2 of halos, 2.753 mm2 are left for cells, and 1.497 mm2 of
+cells fill 54.4% of it. This is the starting utilization in the flow's
+floorplan report, and the floorplan check reads the same 54.4% after
 global placement. The side moves in steps of 60.48 um (16 rows of 3.78 um,
 126 sites of 0.48 um), so that the core edges and the notch at S / 2 lie
-on whole rows and sites. One step moves the utilization by about 5 points
-(56.0% at 3,024.00 um, 45.7% at 3,144.96 um), and 3,084.48 um is the side
+on whole rows and sites. One step moves the utilization by 5 to 6 points
+(60.5% at 3,024.00 um, 49.3% at 3,144.96 um), and 3,084.48 um is the side
 nearest 53%.
 
 .. list-table::
@@ -857,11 +857,11 @@ nearest 53%.
    * - south street (hub)
      - 0.443
      - ``vid_in``, ``half_ctrl``, ``blk_merge``, ``xbar``, ``sample_window``
-     - 0.373
+     - 0.376
    * - west street (with the line buffer and sine table)
      - 0.836
      - ``raster_lane`` x 2, ``raster_walk``, ``wedge_setup``
-     - 0.581
+     - 0.671
    * - bottom channel
      - 0.828
      - ``bank_ctrl`` 0, 1, 2, 3, 4, 7 and the buses
@@ -878,7 +878,9 @@ nearest 53%.
 The cell areas are taken before scan replacement, which adds about 10%.
 The hub no longer fits its street, where ``xbar`` alone takes 0.26 mm2, so
 it must spread into the west end of the bottom channel, which has room to
-spare. The pocket holds scan-out, the display output
+spare. The lanes, walk and wedge setup fill 80% of the west street before
+scan replacement and about 88% after it, so that street is nearly full as
+well. The pocket holds scan-out, the display output
 registers, SPI and the registers close to the east and south pads. Pads
 whose signals land behind a bank reach the street or the pocket through
 the gap between the core and the pad ring, never through the northeast

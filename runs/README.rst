@@ -63,19 +63,29 @@ Area is the standard-cell area.
      - not run
      - not run
      - 1.73
+   * - place-5, scan_in setup left to shift
+     - f6f8b7f
+     - detailed placement with timing repair
+     - +0.115 (clk_core +0.114)
+     - 0
+     - -0.584 (before the clock tree)
+     - not run
+     - not run
+     - 1.73
 
 Records:
 
 - Synthesis: ABC script and the size limit (synth-1; the choice of two lanes)
 - Global placement: infeasible density and cells in the notch (place-1)
 - Placement: bank controller regions and the legalizer (place-2)
-- Placement timing: the stall network, adders and scan_en (place-2, place-3)
+- Placement timing: the stall network, adders and scan_en (place-2 to place-5)
 
-place-4 is ``make place`` at commit 1f5ad2e: 74,642 cells from
+place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan
-chains of 3,200 to 3,202 flops with eight lockup latches. Its one failing
-endpoint is the core reset's release into a falling-edge display register,
-half a cycle through the reset buffer tree.
+chains of 3,200 to 3,202 flops with eight lockup latches, setup met at
+the slow corner. place-4 (commit 1f5ad2e) differed only in the flow SDC:
+its one failing endpoint ran from ``scan_in[3]`` into the falling-edge
+display register at the head of chain 3.
 
 place-3 was ``make place`` at commit 128ccba: 70,157 cells from synthesis,
 core box 3,084.48 um at 50.4% starting utilization (the 60.48 um step

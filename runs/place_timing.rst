@@ -78,6 +78,11 @@ out and keeps its hold.
      - -1.193
      - -1.193
      - 1
+   * - place-5, scan_in setup left to shift
+     - f6f8b7f
+     - +0.115
+     - 0
+     - 0
 
 In the last row the ``clk_core`` register paths have +0.380 ns,
 ``disp_clk`` +0.131 ns, ``vid_clk`` +16.35 ns and ``spi_sck`` +23.73 ns.
@@ -97,8 +102,21 @@ from 70,157 to 74,642 cells.
 
 After ``repair_timing`` (place-4) the ``clk_core`` register paths have
 +0.114 ns, ``disp_clk`` +0.274 ns, ``vid_clk`` +16.35 ns and ``spi_sck``
-+23.88 ns. The one endpoint left is the core reset's release into a
-falling-edge display register (``u_core.u_scanout.disp_line_start``),
-half a cycle through the reset buffer tree. The register paths lost
-0.27 ns against place-3 after repair, though they started 1.3 ns better;
-the larger design placed at 54.4% against 50.4%. The reset path is open.
++23.88 ns. The one endpoint left ran from ``scan_in[3]`` into the scan
+input of ``u_core.u_scanout.disp_line_start``, the falling-edge display
+register at the head of chain 3, which leaves the port half a functional
+cycle after its 3.33 ns input delay::
+
+    final | 0 | 12 | 3 | 0 | 3 | +0.0% | -1.193 | -1.2 | -1.2 | 1 | u_core.u_scanout.disp_line_start$_DFFE_NN0P
+
+Like ``scan_en``, ``scan_in`` is used only in shift at 40 ns, where the
+shift mode times it, so the flow SDC leaves its setup at the functional
+period out and keeps its hold. Placement then met setup everywhere
+(place-5)::
+
+    worst slack max 0.115
+    tns max 0.000
+    worst slack min -0.584
+
+The register paths lost 0.27 ns against place-3 after repair, though they
+started 1.3 ns better; the larger design placed at 54.4% against 50.4%.

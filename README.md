@@ -13,7 +13,7 @@ quarter is kept free.
 
 ![placed layout](runs/place.png)
 
-The picture is the placed database of the run `place-4` (commit 1f5ad2e):
+The picture is the placed database of the run `place-5` (commit f6f8b7f):
 banks along the south edge and above the bottom channel, two banks in the
 north-west arm, line buffer and sine table on the west edge, the empty
 north-east quarter, and the pad ring.
@@ -25,21 +25,21 @@ record of each run that decided something.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | clk_core register paths +0.114 ns after placement (estimated wires, ideal clocks); chip WNS -1.193 ns, TNS -1.193 ns, on one reset release path | place-4 |
-| Video, SPI, display clocks | 20, 50, 22.222 ns | +16.35 ns (vid_clk), +23.88 ns (spi_sck), +0.274 ns (disp_clk) after placement | place-4 |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | WNS +0.115 ns, TNS 0 after placement (estimated wires, ideal clocks); clk_core register paths +0.114 ns | place-5 |
+| Video, SPI, display clocks | 20, 50, 22.222 ns | met after placement; disp_clk +0.274 ns | place-5 |
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
 | Shortest spoke without drops | (derived) | 1,304 samples | from the wedge time, design specification |
-| Planned size | 64,000 cells, 96,000 at most | 74,642 cells; the size check passed at 70,123 on place-3 and was not rerun | synthesis of place-4 |
-| Starting utilization | 53% of the core left by notch, macros, halos | 54.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-4 |
+| Planned size | 64,000 cells, 96,000 at most | 74,642 cells; size check PASS (74,608 synthesized cells, limit 96,000 buffers and ties aside) | synthesis of place-5 |
+| Starting utilization | 53% of the core left by notch, macros, halos | 54.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-5 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Sign-off on the flat chip | SIGNOFF PASS | not run: no routed database yet | |
 | Per-bank table | positive slack on every bank | not made yet: needs routing | |
 | Pad list and pin map against layout | match | PASS at global placement | floorplan check in CI |
-| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.7% lines and 98.3% branches, mutants 23 of 30 | sign-off function runs |
+| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.8% lines and 99.5% branches, mutants 24 of 30 (control 15 of 20) | sign-off function runs |
 
 ## Status
 
-Figures above are from commit 1f5ad2e unless the run column says otherwise. RTL is not frozen.
+Figures above are from commit f6f8b7f unless the run column says otherwise. RTL is not frozen.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
@@ -51,8 +51,8 @@ Closed:
 
 Open (each also in `signoff/pending` or `tb/pending` where the sign-off
 command judges it):
-- the core reset's release into the falling-edge display registers (half a cycle through the reset tree) misses by 1.193 ns at placement; hold (-0.584 ns) waits for the clock tree
-- mutants: 23 of 30 caught against a bar of 26 of 30
+- hold (-0.584 ns at placement) waits for the clock tree and its repair
+- mutants: 24 of 30 caught against a bar of 26 of 30 (control logic 15 of 20, bar 14)
 - bank controller placement regions: the legalizer could not place them,
   so the controllers are placed by connectivity
 - clock tree, routing, GDS with seal ring and fill, and the whole sign-off
