@@ -72,6 +72,15 @@ Area is the standard-cell area.
      - not run
      - not run
      - 1.73
+   * - cts-1, first clock tree trial
+     - 16ec155
+     - clock tree with setup and hold repair (not finished)
+     - -5.155
+     - -789.6
+     - -3.883
+     - not run
+     - not run
+     - 1.95
 
 Records:
 
@@ -79,6 +88,7 @@ Records:
 - Global placement: infeasible density and cells in the notch (place-1)
 - Placement: bank controller regions and the legalizer (place-2)
 - Placement timing: the stall network, adders and scan_en (place-2 to place-5)
+- Clock tree: first trial on the full design (cts-1)
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan
