@@ -55,8 +55,14 @@ command judges it):
 - mutants: 24 of 30 caught against a bar of 26 of 30 (control logic 15 of 20, bar 14)
 - bank controller placement regions: the legalizer could not place them,
   so the controllers are placed by connectivity
-- clock tree, routing, GDS with seal ring and fill, and the whole sign-off
-  run; the per-bank table, IR drop and the four-state reset simulation
+- clock tree: a first trial (cts-1) puts the SRAM clocks 1.03 to 1.13 ns
+  ahead of their banks (line buffer 0.90 ns), but the register tree spreads
+  from 3.7 to 7.8 ns, so setup (-5.2 ns) and hold (-3.9 ns) fail after it;
+  in the functional mode `scan_out[3]` is timed over 3.3 mm from its chain end
+- routing, GDS with seal ring and fill, and the whole sign-off run; the
+  per-bank table, IR drop and the four-state reset simulation (the scripts
+  for routing, GDS, scan flush, TopMetal2 spacing and the per-bank table
+  exist but have not run on the full design)
 - the design is 2.3 times the planned 32,000 cells, so the die is 3.93 mm
   rather than about 3.6 mm
 
