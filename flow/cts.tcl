@@ -58,6 +58,112 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+
+# Tree buffers off the rows. The tree builder leaves some in the narrow
+# gaps between SRAMs and at the notch's edges, where there are no rows, and
+# the legalizer, held to 300 um vertically, then carried the trunk up to
+# 1.5 mm sideways and added 3 ns to one branch. Each such buffer is put on
+# the row point nearest the path from its driver to its farthest load,
+# walking down from the root so that each sees its driver's new place.
+set row_spans {}
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_origin [[$block getCoreArea] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc on_rows {box} {
+  global row_spans row_origin row_height
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {$row_origin + ($middle - $row_origin) / $row_height * $row_height}]
+  if {![dict exists $row_spans $y]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $y] {
+    if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clamp {value low high} {
+  return [expr {$value < $low ? $low : ($value > $high ? $high : $value)}]
+}
+
+proc row_point {inst driver loads} {
+  global row_boxes
+  set box [$inst getBBox]
+  lassign [center $inst] x y
+  set points [concat [list [list $x $y]] $loads]
+  if {[llength $driver]} {
+    lappend points $driver
+  }
+  set best {}
+  foreach row $row_boxes {
+    lassign $row x0 y0 x1 y1
+    set cy [expr {$y0 + [$box getDY] / 2}]
+    foreach point $points {
+      set cx [clamp [lindex $point 0] [expr {$x0 + [$box getDX]}] [expr {$x1 - [$box getDX]}]]
+      set cost [expr {0.01 * (abs($cx - $x) + abs($cy - $y))}]
+      set far 0
+      foreach load $loads {
+        set far [expr {max($far, abs([lindex $load 0] - $cx) + abs([lindex $load 1] - $cy))}]
+      }
+      set cost [expr {$cost + $far}]
+      if {[llength $driver]} {
+        set cost [expr {$cost + abs([lindex $driver 0] - $cx) + abs([lindex $driver 1] - $cy)}]
+      }
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost [expr {$cx - [$box getDX] / 2}] $y0]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set moved 0
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [center [$iterm getInst]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      lappend next $output
+      if {[on_rows [$inst getBBox]]} {
+        continue
+      }
+      set loads {}
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend loads [center [$load getInst]]
+        }
+      }
+      $inst setLocation {*}[row_point $inst $driver $loads]
+      incr moved
+    }
+  }
+  set frontier $next
+}
+puts "clock buffers put on rows: $moved"
 detailed_placement -max_displacement {1500 300}
 
 set ::clock_tree_built 1
@@ -209,7 +315,7 @@ foreach sram $srams {
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  for {set try 0} {$try < 4} {incr try} {
+  for {set try 0} {$try < 8} {incr try} {
     set best {}
     foreach window {0.4 0.8 1.6 100} {
       foreach candidate $tree {

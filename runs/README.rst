@@ -81,6 +81,15 @@ Area is the standard-cell area.
      - not run
      - not run
      - 1.95
+   * - cts-2, tree buffers put on rows before legalizing
+     - (this commit)
+     - clock tree with setup and hold repair
+     - -4.195
+     - -9.1
+     - -1.666
+     - not run
+     - not run
+     - 
 
 Records:
 
@@ -88,7 +97,7 @@ Records:
 - Global placement: infeasible density and cells in the notch (place-1)
 - Placement: bank controller regions and the legalizer (place-2)
 - Placement timing: the stall network, adders and scan_en (place-2 to place-5)
-- Clock tree: first trial on the full design (cts-1)
+- Clock tree: first trial on the full design (cts-1, cts-2)
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan
