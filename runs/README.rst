@@ -82,7 +82,7 @@ Area is the standard-cell area.
      - not run
      - 1.95
    * - cts-2, tree buffers put on rows before legalizing
-     - (this commit)
+     - 4f8095f
      - clock tree with setup and hold repair
      - -4.195
      - -9.1
