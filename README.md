@@ -31,6 +31,7 @@ record of each run that decided something.
 | Shortest spoke without drops | (derived) | 1,304 samples | from the wedge time, design specification |
 | Planned size | 64,000 cells, 96,000 at most | 74,642 cells; size check PASS (74,608 synthesized cells, limit 96,000 buffers and ties aside) | synthesis of place-5 |
 | Starting utilization | 53% of the core left by notch, macros, halos | 54.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-5 |
+| Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | latency 3.73 to 4.84 ns; SRAM taps 1.04 to 1.14 ns, three below 1.0 after repair; setup -4.20 ns, hold -1.67 ns | cts-2 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Sign-off on the flat chip | SIGNOFF PASS | not run: no routed database yet | |
 | Per-bank table | positive slack on every bank | not made yet: needs routing | |
@@ -55,10 +56,12 @@ command judges it):
 - mutants: 24 of 30 caught against a bar of 26 of 30 (control logic 15 of 20, bar 14)
 - bank controller placement regions: the legalizer could not place them,
   so the controllers are placed by connectivity
-- clock tree: a first trial (cts-1) puts the SRAM clocks 1.03 to 1.13 ns
-  ahead of their banks (line buffer 0.90 ns), but the register tree spreads
-  from 3.7 to 7.8 ns, so setup (-5.2 ns) and hold (-3.9 ns) fail after it;
-  in the functional mode `scan_out[3]` is timed over 3.3 mm from its chain end
+- clock tree: in the second trial (cts-2) the register tree spreads from
+  3.73 to 4.84 ns and the SRAM clocks are tapped 1.04 to 1.14 ns ahead of
+  their banks, but three drift below 1.0 ns during repair; after repair
+  setup reads -4.20 ns (TNS -9.1 ns) and hold -1.67 ns. The worst setup
+  path is `scan_out[3]`, timed in the functional mode over 3.3 mm from its
+  chain end
 - routing, GDS with seal ring and fill, and the whole sign-off run; the
   per-bank table, IR drop and the four-state reset simulation (the scripts
   for routing, GDS, scan flush, TopMetal2 spacing and the per-bank table
