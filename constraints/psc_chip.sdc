@@ -139,6 +139,12 @@ if {$psc_mode eq "flow"} {
   # head of one chain is a falling-edge display register, which left it
   # half a functional cycle here. Its hold stays checked.
   set_false_path -setup -from [get_ports {scan_in[*]}]
+
+  # scan_out follows the chain ends only while test_mode is 1 (the flow
+  # gates each with test_mode), so it switches only in shift, at 40 ns,
+  # where the shift mode times it. Its setup at the functional period is
+  # left out here; its hold stays checked.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 if {$shift} {

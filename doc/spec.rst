@@ -527,11 +527,12 @@ Resets
 ------
 
 ``rst_n`` is released through ``reset_sync`` in the ``clk_core`` and
-``vid_clk`` domains at the second clock edge after it rises. Each
-``reset_sync`` output is also gated with its own input. This changes
-nothing in silicon, but it holds the domain in reset from time zero in a
-two-state simulation in which ``rst_n`` never fell. In ``shift`` the pin
-drives the domains directly. ``vid_in`` has two resets. Its threshold copy
+``vid_clk`` domains at the second clock edge after it rises. Outside test
+mode only the last synchronizer stage drives a domain's reset, so the raw
+pin reaches no flop of those domains but the synchronizer chains. A
+two-state simulation that starts with ``rst_n`` low therefore sees each
+domain in reset from its first clock edge. In ``shift`` the pin drives the
+domains directly. ``vid_in`` has two resets. Its threshold copy
 and drop toggle are cleared by ``rst_n`` alone, and the rest by a second
 ``reset_sync`` that is also asserted by ``CTRL.vid_reset``. ``csr`` holds
 ``vid_reset`` and ``raster_rst`` for at least 90 core cycles (1 us),

@@ -300,6 +300,82 @@ while {[llength $frontier]} {
 }
 puts "register tree nets: [llength $tree]"
 
+# Delay cells at an SRAM clock pin while its advance exceeds the window.
+# They are numbered on from those already there.
+proc add_delays {sram} {
+  global block delay_cells target tolerance
+  lassign $sram inst iterm port
+  set name [$inst getName]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [llength [sram_delays $inst]]
+  for {set tries 0} {$tries < 8 && [sram_advance $name] > $target + $tolerance} {incr tries; incr step} {
+    set delay clk_sram_delay_[$inst getId]_$step
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $delay]
+    set delayed [odb::dbNet_create $block clk_sram_delayed_[$inst getId]_$step]
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $delayed
+    $iterm connect $delayed
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    fit_delay $delay [list sram_advance $name]
+  }
+}
+
+# Delay cells in front of an SRAM clock pin, nearest the pin first
+proc sram_delays {inst} {
+  global block
+  set cells {}
+  foreach cell [$block getInsts] {
+    if {[string match clk_sram_delay_[$inst getId]_* [$cell getName]]} {
+      lappend cells $cell
+    }
+  }
+  return [lsort -decreasing -command {apply {{a b} {
+    expr {[lindex [split [$a getName] _] end] - [lindex [split [$b getName] _] end]}}}} $cells]
+}
+
+# Trim after repair and legalization, which move the tree's cells and the
+# bank logic. An advance above the window gets more delay; one below it
+# gets shorter delay cells, nearest the pin first, and loses a delay cell
+# that even the shortest leaves too slow.
+proc retrim {} {
+  global srams delay_cells target tolerance block
+  foreach sram $srams {
+    lassign $sram inst iterm port
+    set name [$inst getName]
+    if {[sram_advance $name] > $target + $tolerance} {
+      add_delays $sram
+    }
+    foreach cell [sram_delays $inst] {
+      if {[sram_advance $name] >= $target - $tolerance} {
+        break
+      }
+      set cell_name [$cell getName]
+      fit_delay $cell_name [list sram_advance $name]
+      if {[sram_advance $name] >= $target - $tolerance} {
+        break
+      }
+      # Even the shortest cell leaves the advance low: bypass and remove it.
+      set feed [[$cell findITerm A] getNet]
+      set out_net [[$cell findITerm X] getNet]
+      foreach load [$out_net getITerms] {
+        if {[$load getInst] ne $cell} {
+          $load disconnect
+          $load connect $feed
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+      estimate_parasitics -placement
+    }
+    puts [format "%s: advance %.3f ns after trim" $name [sram_advance $name]]
+  }
+}
+
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 set tapped {}
 foreach sram $srams {
@@ -351,19 +427,7 @@ foreach sram $srams {
     set latest [expr {$latest - ($target - $advance)}]
   }
   puts [format "%s: advance %.3f ns at the tap" $name [sram_advance $name]]
-  for {set step 0} {$step < 8 && [sram_advance $name] > $target + $tolerance} {incr step} {
-    set delay clk_sram_delay_[$inst getId]_$step
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $delay]
-    set delayed [odb::dbNet_create $block clk_sram_delayed_[$inst getId]_$step]
-    set feed [$iterm getNet]
-    $iterm disconnect
-    [$cell findITerm A] connect $feed
-    [$cell findITerm X] connect $delayed
-    $iterm connect $delayed
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    fit_delay $delay [list sram_advance $name]
-  }
+  add_delays $sram
   puts [format "%s: advance %.3f ns" $name [sram_advance $name]]
 }
 
@@ -375,6 +439,16 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
+
+# SRAM clock advance trimmed again, then a last repair round for the paths
+# that the trim moved
+estimate_parasitics -placement
+retrim
+detailed_placement -max_displacement {1500 300}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
 # Reports

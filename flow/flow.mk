@@ -38,10 +38,11 @@ $(FLOW_OUT)/reports/place.png: $(FLOW_OUT)/place.odb flow/image.py
 	  > $(FLOW_LOGS)/image.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/image.log; exit 1; }
 
 # Back end: scan stitching, clock tree, routing and GDS
-.PHONY: scan cts route final
+.PHONY: scan cts route_global route final
 
 scan: $(FLOW_OUT)/scan.odb
 cts: $(FLOW_OUT)/cts.odb
+route_global: $(FLOW_OUT)/route_global.odb
 route: $(FLOW_OUT)/route.odb
 final: $(FLOW_OUT)/final.gds
 
@@ -51,8 +52,11 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place_global.odb flow/scan.py $(FLOW_COMMON)
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/cts.log; exit 1; }
 
+$(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/route_global.tcl > $(FLOW_LOGS)/route_global.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route_global.log; exit 1; }
+
 # route.tcl also writes final.odb, final.def, final.v and final.spef
-$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb flow/route.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route_global.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route.log; exit 1; }
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/gds.py

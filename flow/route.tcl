@@ -1,44 +1,13 @@
-# Global route, antennas, fill and detailed route
+# Detailed route on the globally routed database, then extraction
 set out $::env(FLOW_OUT)
 set reports $out/reports
-read_db $out/cts.odb
+read_db $out/route_global.odb
 source flow/setup.tcl
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
-}
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-
-# Layers. Signals stay on Metal2 to Metal5 under the supply straps. Metal2
-# and Metal3 hold the cells' pin access, so the global router is kept well
-# below their capacity there, which more than halves detailed routing.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-# Global route
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
-write_guides $out/route.guide
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $reports/route_global_summary.txt
-report_tns -digits 3 >> $reports/route_global_summary.txt
-report_worst_slack -min -digits 3 >> $reports/route_global_summary.txt
-
-# Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_antennas -report_file $reports/route_antennas_global.txt
-check_placement -verbose
-
-# Fill cells only, before detailed routing. Decap cells break M1.b here.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1

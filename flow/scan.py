@@ -140,6 +140,8 @@ for index in range(chain_count):
     pad_x.append(location(pad_in)[0])
 assert pad_x == sorted(pad_x), "scan input pads must run west to east in index order"
 scan_enable = pin_net(block.findInst("u_pad_scan_en"), "p2c")
+test_mode = pin_net(block.findInst("u_pad_test_mode"), "p2c")
+and_master = db.findMaster("sg13g2_and2_1")
 
 # Strips. The units are cut west to east into four strips of equal register
 # count, and chain i, whose pads are the i-th from the west, takes strip i.
@@ -261,7 +263,16 @@ for index, order in enumerate(chains):
             previous = flop
             previous_net = output_net(flop, "Q")
 
-    # The core drives the scan output pads low; the chain end takes over.
+    # The core drives the scan output pads low; the chain end takes over
+    # through an AND with test_mode, so that outside test the pad stays low
+    # as in the RTL and the chain end, whose flop toggles in functional use,
+    # has no path to the pin at 90 MHz.
+    gate = odb.dbInst_create(block, and_master, f"scan_out_gate_{index}")
+    place_at(gate, *location(previous))
+    gate.findITerm("A").connect(previous_net)
+    gate.findITerm("B").connect(test_mode)
+    previous_net = odb.dbNet_create(block, f"scan_out_gated_{index}")
+    gate.findITerm("X").connect(previous_net)
     pad_pin = scan_out_pads[index].findITerm("c2p")
     old_net = pad_pin.getNet()
     if old_net is not None:

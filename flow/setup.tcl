@@ -1,5 +1,6 @@
 # Technology, libraries and corners for every OpenROAD stage
-set_thread_count 4
+# Pinned, so that runs repeat exactly
+set_thread_count 8
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -16,10 +16,10 @@ module reset_sync (
   end
 
   // The reset pin drives the domain directly in test mode, so that scan
-  // shift never sees a reset that comes out of a shifted flop. The input is
-  // also gated into the output, which changes nothing in silicon but holds
-  // the domain in reset from time zero in a two-state simulation that never
-  // saw rst_in_n fall.
-  assign rst_out_n = test_mode ? rst_in_n : stage[1] & rst_in_n;
+  // shift never sees a reset that comes out of a shifted flop. Otherwise
+  // only the last stage drives the domain, so that the raw reset reaches no
+  // flop but this chain. A two-state simulation that starts with rst_in_n
+  // low sees the domain in reset from the first clock edge.
+  assign rst_out_n = test_mode ? rst_in_n : stage[1];
 
 endmodule

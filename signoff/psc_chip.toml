@@ -3,10 +3,14 @@ include = "signoff/psc_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's output folder (make FLOW_OUT=... signoff passes it on)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # corners, with the pad ring's Liberty
 [[corner]]
@@ -59,3 +63,48 @@ reason = "lockup latches at the hops between clock trees in the scan chains, ope
 [[timing.macro_pin]]
 name = ["u_pad_disp_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
 reason = "the board's 10 pF lies above the 30 mA output pads' Liberty limit of 2.63 pF but inside their delay tables, which reach 30 pF"
+
+# clock-domain crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_csr.thresh_toggle", "u_core.u_half_ctrl.grant_toggle", "u_core.u_spi_if.wr_toggle", "u_core.u_vid_in.drop_toggle", "u_core.u_vid_in.handover_toggle", "u_core.u_vid_in.running", "u_core.u_vid_in.take_toggle", "u_core.u_spi_if.frame_active"]
+modes = ["func"]
+reason = "toggles and levels that cross through sync_bit: threshold and grant into video, write, drop, handover, running, take and SPI frame flags into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_vid_in.handover_count", "u_core.u_vid_in.handover_half", "u_core.u_vid_in.handover_azimuth"]
+modes = ["func"]
+reason = "spoke fields held by the video side from the handover toggle until the core has taken them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_if.wr_data", "u_core.u_spi_if.wr_addr"]
+modes = ["func"]
+reason = "write address and data held by the SPI side from the write toggle until the core has stored them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_half_ctrl.grant_half", "u_core.u_csr.thresh"]
+modes = ["func"]
+reason = "granted half and threshold held by the core from their toggles until the video side has loaded them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_csr.*"]
+to = ["u_core.u_spi_if.*"]
+modes = ["func"]
+reason = "register read data and the armed flag, sampled by spi_sck in a frame; csr freezes its read view while the synchronized frame flag is high, from 33.3 ns after the first spi_sck edge, and the command byte ends 400 ns after that edge (Winnipeg-PSC design specification, Resets, SPI)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_if.*"]
+modes = ["func"]
+reason = "spi_sck runs only inside a frame, so the SPI registers have no synchronizer; rst_n rises at least 100 ns before the first frame (Winnipeg-PSC interface specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_csr.vid_reset"]
+modes = ["func"]
+reason = "chip reset into the reset synchronizers of clk_core and vid_clk; the video reset register joins rst_n at the video synchronizer"
