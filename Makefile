@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 -include model/murphi/model.mk
+include tests/reset/reset.mk
 
 # expected data from the reference model
 cases:
@@ -33,7 +34,7 @@ check-floorplan: build/flow/place_global.odb
 # sign-off function checks beside the flow, then the checks on the placed database
 ci:
 	$(MAKE) -j 2 check-function place_global
-	$(MAKE) check-early check-floorplan
+	$(MAKE) check-early check-floorplan check-reset check-reset-bad
 
 signoff: route
 	signoff run $(CONFIG)

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it (DR-1 to DR-11), and a second reading of the plan later added five cases
-(R2-1 to R2-5). Every finding was worked through a concrete case, and the
-plan was fixed without easing any requirement. Work on the design then
-found four faults of its own in the bench runs, the timing analysis and the
-first placement (D-1 to D-4).
+The plan's review findings (DR-1 to DR-11) and a second set of cases
+(R2-1 to R2-5) came before design work. Every finding was worked through
+a concrete case, and the plan was fixed without easing any requirement.
+Work on the design then found faults of its own in the bench runs, the
+timing analysis, the first placement and the sign-off's crossing search
+(D-1 to D-5).
 
 The last column names the test or run that covers each row, and "open"
 marks a check that has not been run yet. Bench tests are runs of the chip
@@ -107,8 +107,11 @@ runs pass at commit 9d3a453.
      - minor
      - Clear pass by the decay unit while ``disp_valid`` is low; drawing
        enabled by the host after the load.
-     - ``test=display`` (first frame after reset); the four-state reset
-       simulation is open, not yet written
+     - ``test=display`` (first frame after reset); ``make check-reset``,
+       the four-state Icarus simulation in which every frame-bank word is
+       unknown at release and zero after the clear pass, and no output is
+       unknown after reset (passes; ``make check-reset-bad`` shows it fail
+       on a ``disp_clk`` divider without reset)
    * - DR-11
      - In ``shift`` the video and SPI flops shift earlier than core flops,
        so a chain hop into a core flop fails hold at fast and is never
@@ -207,6 +210,17 @@ runs pass at commit 9d3a453.
        flow's SDC then left the setup of ``scan_in`` at the functional
        period to the shift mode, as for ``scan_en``, and placement met
        setup everywhere: worst slack +0.115 ns (place-5).
+
+   * - D-5
+     - ``reset_sync`` gated its output with the raw ``rst_n`` as well as
+       the last stage, so the pin reached about 1,400 flops directly and
+       the sign-off's crossing search found no reset scheme for them.
+     - serious
+     - Fixed: outside test mode only the last stage drives a domain's
+       reset (commit 662fb1c). A two-state simulation that starts with
+       ``rst_n`` low now sees the reset from the first clock edge.
+     - all bench runs pass after the change; the sign-off crossing check
+       on the routed netlist
 
 Model check
 -----------
