@@ -9,6 +9,7 @@ CONFIG := signoff/psc_chip.toml
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 -include model/murphi/model.mk
 include tests/reset/reset.mk
 

@@ -338,6 +338,48 @@ proc sram_delays {inst} {
     expr {[lindex [split [$a getName] _] end] - [lindex [split [$b getName] _] end]}}}} $cells]
 }
 
+# A tap earlier by the missing advance, for an SRAM whose buffer has no
+# delay cell left to shorten
+proc retap {sram} {
+  global tree tapped target
+  lassign $sram inst iterm port
+  set name [$inst getName]
+  set buffer [[ord::get_db_block] findInst clk_sram_buffer_[$inst getId]]
+  set input [[$buffer findITerm A] getNet]
+  set box [$buffer getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set now [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  set latest [expr {$now - ($target - [sram_advance $name])}]
+  set best {}
+  foreach window {0.2 0.4 0.8 100} {
+    foreach candidate $tree {
+      lassign $candidate tap loads tap_x tap_y arrival
+      set extra [expr {[dict exists $tapped $tap] ? [dict get $tapped $tap] : 0}]
+      if {$loads + $extra >= 8 || $arrival > $latest || $arrival < $latest - $window} {
+        continue
+      }
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $tap $distance]
+      }
+    }
+    if {[llength $best]} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    puts "no earlier tap for $name"
+    return
+  }
+  dict incr tapped $input -1
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $best 0]
+  dict incr tapped [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "%s: retapped, advance %.3f ns" $name [sram_advance $name]]
+}
+
 # Trim after repair and legalization, which move the tree's cells and the
 # bank logic. An advance above the window gets more delay; one below it
 # gets shorter delay cells, nearest the pin first, and loses a delay cell
@@ -348,6 +390,10 @@ proc retrim {} {
     lassign $sram inst iterm port
     set name [$inst getName]
     if {[sram_advance $name] > $target + $tolerance} {
+      add_delays $sram
+    }
+    if {[sram_advance $name] < $target - $tolerance && ![llength [sram_delays $inst]]} {
+      retap $sram
       add_delays $sram
     }
     foreach cell [sram_delays $inst] {

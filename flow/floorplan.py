@@ -176,6 +176,12 @@ tcl("place_corners sg13g2_Corner")
 fillers = "sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200"
 for row in rows.values():
     tcl(f"place_io_fill -row {row} {fillers}")
+# Pad supplies on the chip's nets before the ring is joined by abutment,
+# which otherwise leaves every supply pad on a ring net of its own
+for pin, net, kind in (("vdd", "VDD", "-power"), ("vss", "VSS", "-ground"),
+                       ("iovdd", "IOVDD", "-power"), ("iovss", "IOVSS", "-ground")):
+    tcl(f"add_global_connection -net {net} -pin_pattern {{^{pin}$}} {kind}")
+tcl("global_connect")
 tcl("connect_by_abutment")
 tcl("place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*")
 tcl("remove_io_rows")

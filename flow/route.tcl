@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1

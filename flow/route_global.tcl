@@ -8,14 +8,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
-# Layers. Signals stay on Metal2 to Metal5 under the supply straps. Metal2
-# and Metal3 hold the cells' pin access, so the global router is kept well
-# below their capacity there, which more than halves detailed routing.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Layers. The SRAMs block Metal1 to Metal4, so TopMetal1 carries the
+# vertical routes across them; without it about 36,000 gcells overflowed
+# over bank 5 and the notch. Metal2 and Metal3 hold the cells' pin access,
+# so the global router is kept below their capacity there, which shortens
+# detailed routing.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
 
 # Global route
 pin_access

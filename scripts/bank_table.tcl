@@ -3,10 +3,11 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set database [expr {[info exists ::env(BANK_TABLE_DB)] ? $::env(BANK_TABLE_DB) : "$out/final.odb"}]
 set parasitics [expr {[info exists ::env(BANK_TABLE_SPEF)] ? $::env(BANK_TABLE_SPEF) : "$out/final.spef"}]
 set table [expr {[info exists ::env(BANK_TABLE)] ? $::env(BANK_TABLE) : "runs/bank_table.rst"}]
+set constraints [expr {[info exists ::env(BANK_TABLE_SDC)] ? $::env(BANK_TABLE_SDC) : "constraints/psc_chip_func.sdc"}]
 if {![info exists ::env(FLOW_HOME)]} {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
-foreach file [list $database $parasitics constraints/psc_chip_func.sdc] {
+foreach file [list $database $parasitics $constraints] {
   if {![file exists $file]} {
     puts "FAIL bank_table: $file missing"
     exit 1
@@ -16,7 +17,7 @@ foreach file [list $database $parasitics constraints/psc_chip_func.sdc] {
 read_db $database
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/psc_chip_func.sdc
+read_sdc $constraints
 read_spef -corner slow $parasitics
 read_spef -corner fast $parasitics
 set block [ord::get_db_block]
@@ -44,7 +45,7 @@ proc worst_path {args} {
       puts "FAIL bank_table: net [get_full_name $net] is not routed"
       exit 1
     }
-    set length [expr {$length + [$wire getLength] / 1000.0}]
+    set length [expr {$length + double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
   }
   return [list $length [get_property $end slack]]
 }

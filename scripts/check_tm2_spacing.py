@@ -1,92 +1,74 @@
-# TopMetal2 spacing of wide lines (openroad -python scripts/check_tm2_spacing.py [DATABASE])
-# Lines wider than 5 um must keep 5 um to any other line that runs beside
-# them for more than 50 um (the kit's TM2.bR). Straps, rings and routed
-# wires on TopMetal2 are measured, rectangle by rectangle, against each
-# other and against cell pins. Pairs inside or between the kit's own cells
-# are left to its deck, and LEF obstructions are not metal.
+# TopMetal2 spacing of wide lines on the GDS (klayout -b -r scripts/check_tm2_spacing.py [-rd gds=FILE])
+# Lines wider than 5 um keep 5 um to any TopMetal2 that runs beside them
+# for more than 50 um (the kit's TM2.bR), straps, rings, pads and routing
+# alike. The kit's deck checks this rule only among its recommended rules,
+# so it is measured here the way the deck derives it, on the whole layout.
 import os
 import sys
 
-import odb
+import pya
 
 WIDE = 5.0
 SPACE = 5.0
 RUN = 50.0
+TOPMETAL2 = (134, 0)
+INDUCTOR = (27, 0)
 
-path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.environ.get("FLOW_OUT", "build/flow"), "final.odb")
-if not os.path.exists(path):
-    sys.exit(f"FAIL tm2_spacing: {path} missing")
-db = odb.dbDatabase.create()
-odb.read_db(db, path)
-block = db.getChip().getBlock()
-dbu = db.getTech().getDbUnitsPerMicron()
-layer = db.getTech().findLayer("TopMetal2")
-if layer is None:
-    sys.exit("FAIL tm2_spacing: no TopMetal2 layer")
 
-# Rectangles on TopMetal2, in um, each with its net
-shapes = []
-for net in block.getNets():
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if box.getTechLayer() == layer and not box.isVia():
-                shapes.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, net.getName(),
-                               True))
-    wire = net.getWire()
-    if wire is not None:
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        shape = odb.dbShape()
-        while decoder.next(shape):
-            if not shape.isVia() and shape.getTechLayer() == layer:
-                shapes.append((shape.xMin() / dbu, shape.yMin() / dbu, shape.xMax() / dbu, shape.yMax() / dbu,
-                               net.getName(), True))
-top_masters = {}
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getName() not in top_masters:
-        boxes = [(box, mterm.getName()) for mterm in master.getMTerms() for mpin in mterm.getMPins()
-                 for box in mpin.getGeometry() if box.getTechLayer() == layer]
-        top_masters[master.getName()] = boxes
-    transform = inst.getTransform()
-    for box, pin in top_masters[master.getName()]:
-        iterm = inst.findITerm(pin)
-        name = iterm.getNet().getName() if iterm is not None and iterm.getNet() is not None else inst.getName()
-        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
-        for point in corners:
-            transform.apply(point)
-        xs = sorted(point.x() / dbu for point in corners)
-        ys = sorted(point.y() / dbu for point in corners)
-        shapes.append((xs[0], ys[0], xs[1], ys[1], name, False))
-if not shapes:
-    sys.exit(f"FAIL tm2_spacing: no TopMetal2 shapes in {path}")
+def fail(text):
+    print(f"FAIL tm2_spacing: {text}")
+    sys.exit(1)
 
-# Pairs of rectangles side by side. Touching rectangles belong to one
-# polygon and are skipped; corner to corner is not a parallel run.
-shapes.sort()
-violations = []
-for i, a in enumerate(shapes):
-    wide_a = min(a[2] - a[0], a[3] - a[1]) > WIDE
-    for b in shapes[i + 1:]:
-        if b[0] >= a[2] + SPACE:
-            break
-        if not (a[5] or b[5]) or not (wide_a or min(b[2] - b[0], b[3] - b[1]) > WIDE):
-            continue
-        gap_x = max(b[0] - a[2], a[0] - b[2])
-        gap_y = max(b[1] - a[3], a[1] - b[3])
-        if gap_x > 0 and gap_y < 0:
-            gap, run = gap_x, min(a[3], b[3]) - max(a[1], b[1])
-        elif gap_y > 0 and gap_x < 0:
-            gap, run = gap_y, min(a[2], b[2]) - max(a[0], b[0])
-        else:
-            continue
-        if gap < SPACE - 1e-6 and run > RUN:
-            violations.append((gap, run, a, b))
 
-print(f"tm2_spacing: {len(shapes)} TopMetal2 rectangles, {len(violations)} violations")
-for gap, run, a, b in violations[:50]:
-    print(f"  space {gap:.2f} um over {run:.1f} um: {a[4]} ({a[0]:.2f} {a[1]:.2f} {a[2]:.2f} {a[3]:.2f}) "
-          f"and {b[4]} ({b[0]:.2f} {b[1]:.2f} {b[2]:.2f} {b[3]:.2f})")
-if violations:
-    sys.exit("FAIL tm2_spacing")
+path = globals().get("gds") or os.path.join(os.environ.get("FLOW_OUT", "build/flow"), "final.gds")
+if not os.path.isfile(path) or os.path.getsize(path) == 0:
+    fail(f"{path} missing")
+layout = pya.Layout()
+try:
+    layout.read(path)
+except RuntimeError as error:
+    fail(f"{path} cannot be read: {error}")
+tops = layout.top_cells()
+if len(tops) != 1:
+    fail(f"{path} has {len(tops)} top cells")
+top = tops[0]
+dbu = layout.dbu
+
+
+def region(numbers):
+    index = layout.find_layer(*numbers)
+    return pya.Region() if index is None else pya.Region(top.begin_shapes_rec(index))
+
+
+# Wide lines are what survives shrinking by half the width limit and growing
+# back. The check runs unshielded, because every wide line also lies in the
+# metal layer and its coincident edges would shield the pairs otherwise.
+metal = region(TOPMETAL2)
+metal.merge()
+if metal.is_empty():
+    fail(f"no TopMetal2 in {path}")
+half = int(round(WIDE / 2 / dbu))
+wide = (metal - region(INDUCTOR)).sized(-half).sized(half)
+found = metal.separation_check(wide, int(round(SPACE / dbu)), False, pya.Region.Projection, None,
+                               int(round(RUN / dbu)) + 1, None, False)
+
+
+def ends(edge):
+    return tuple(sorted([(edge.p1.x, edge.p1.y), (edge.p2.x, edge.p2.y)]))
+
+
+# Each place comes twice, once from either line
+places = {}
+for pair in found.each():
+    places.setdefault(tuple(sorted([ends(pair.first), ends(pair.second)])), pair)
+pairs = list(places.values())
+
+print(f"tm2_spacing: {top.name} in {path}, {metal.count()} TopMetal2 polygons, {wide.count()} wide, {len(pairs)} violations")
+for pair in pairs[:50]:
+    first, second = pair.first, pair.second
+    print(f"  space {pair.distance() * dbu:.2f} um between ({first.p1.x * dbu:.2f} {first.p1.y * dbu:.2f})-"
+          f"({first.p2.x * dbu:.2f} {first.p2.y * dbu:.2f}) and ({second.p1.x * dbu:.2f} {second.p1.y * dbu:.2f})-"
+          f"({second.p2.x * dbu:.2f} {second.p2.y * dbu:.2f})")
+if pairs:
+    fail(f"{len(pairs)} places closer than {SPACE:g} um")
 print("PASS tm2_spacing")

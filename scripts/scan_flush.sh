@@ -46,8 +46,25 @@ for cell, names in sorted(pins.items()):
     print("endmodule\n")
 PYTHON
 
-# Expected shift lengths from the chain list
-lengths=$(awk -v offset="$offset" '/^chain / { printf "+length%d=%d ", $2, $NF + offset }' "$chains")
+# Expected shift lengths from the chain list. Chain N runs from scan_in[N]
+# to scan_out[N], and a chain line in any other form fails.
+lengths=$(awk -v offset="$offset" '
+  /^chain / {
+    if ($0 !~ /^chain [0-3] scan_in\[[0-3]\] scan_out\[[0-3]\] registers [0-9]+ length [0-9]+$/ \
+        || $3 != "scan_in[" $2 "]" || $4 != "scan_out[" $2 "]" || ($2 in seen)) {
+      unreadable = $0
+      exit
+    }
+    seen[$2] = 1
+    lengths = lengths sprintf("+length%d=%d ", $2, $NF + offset)
+  }
+  END {
+    if (unreadable != "") {
+      print "unreadable chain line: " unreadable
+      exit 1
+    }
+    print lengths
+  }' "$chains") || { echo "FAIL scan flush: $lengths in $chains"; exit 1; }
 [ "$(wc -w <<< "$lengths")" -eq 4 ] || { echo "FAIL scan flush: four chains expected in $chains"; exit 1; }
 
 verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
