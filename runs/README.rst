@@ -90,6 +90,15 @@ Area is the standard-cell area.
      - not run
      - not run
      - 
+   * - r1, reset from the last stage, scan_out gated, stages split
+     - 662fb1c
+     - clock tree; global route stopped in its extra rounds
+     - +0.081
+     - 0
+     - -1.854 (disp_data, both corners in one session)
+     - 35,922 after three rounds (probe)
+     - not run
+     - 
 
 Records:
 
@@ -98,6 +107,7 @@ Records:
 - Placement: bank controller regions and the legalizer (place-2)
 - Placement timing: the stall network, adders and scan_en (place-2 to place-5)
 - Clock tree: first trial on the full design (cts-1, cts-2)
+- Routing: first global route of the full design (r1)
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan
