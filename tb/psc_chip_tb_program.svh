@@ -61,8 +61,9 @@ endtask
 
 // Longest fan: from a spoke's last beat to the first STATUS read that shows
 // raster_idle and whose command byte completed at least 40 core cycles after
-// that beat (the handover and wedge setup come before the fan is busy).
-task automatic measure_wedges(input int count);
+// that beat (the handover and wedge setup come before the fan is busy). A fan
+// over the limit, the specification's W, fails the run.
+task automatic measure_wedges(input int count, input int limit);
   int first;
   int done;
   int longest;
@@ -84,6 +85,8 @@ task automatic measure_wedges(input int count);
         continue;
       cycles = int'((command_time - spoke_end_time[k]) / period_ns + 0.999);
       $display("[%0t] spoke %0d: fan done within %0d core cycles of its last beat", $time, k, cycles);
+      if (limit > 0 && cycles > limit)
+        fail($sformatf("spoke %0d: fan took %0d core cycles, over the limit of %0d", k, cycles, limit));
       measured[k] = 1'b1;
       done++;
       if (cycles > longest)
@@ -91,6 +94,50 @@ task automatic measure_wedges(input int count);
     end
   end
   $display("FIGURE wedge_cycles %0d", longest);
+endtask
+
+// Counter reads from offset_ns after the last queued spoke has started. The
+// counter and its interrupt status record the same event, and irq is given
+// two core cycles to follow, so the irq edge tells which value a read must
+// return: the new one if irq rose before the frame's first spi_sck edge, the
+// old one if it rose more than 33.3 ns plus those two cycles after it, and
+// either one in between.
+realtime irq_rise_time = 0;
+
+always @(posedge irq)
+  irq_rise_time = $realtime;
+
+task automatic read_counter_across_step(input logic [6:0] address, input logic [15:0] updated, input int offset_ns);
+  logic [15:0] value;
+  realtime command_time;
+  realtime start;
+  realtime first_edge;
+  bit risen;
+  bit early;
+  bit late;
+  while (video_queue.size() != 0)
+    @(posedge clk_core);
+  start = $realtime;
+  #(offset_ns);
+  for (int i = 0; i < 40; i++) begin
+    spi_read(address, value, command_time);
+    first_edge = spi_cs_fall_time + 2 * SPI_HALF;
+    risen = irq_rise_time > start;
+    early = risen && irq_rise_time < first_edge;
+    late = !risen || irq_rise_time > first_edge + 33.3 + 2 * period_ns;
+    if (early && value !== updated)
+      fail($sformatf("register %02h reads %04h in a frame that started after irq rose, expected %04h", address,
+                     value, updated));
+    else if (late && value !== updated - 16'd1)
+      fail($sformatf("register %02h reads %04h, expected %04h as at the frame's first spi_sck edge", address,
+                     value, updated - 16'd1));
+    else if (!early && !late)
+      $display("[%0t] register %02h reads %04h, irq rose %0.1f ns after the first spi_sck edge", $time, address,
+               value, irq_rise_time - first_edge);
+    if (early)
+      return;
+  end
+  fail($sformatf("irq did not rise while register %02h was read", address));
 endtask
 
 // A write frame that is already running when rst_n rises must be ignored.
@@ -230,7 +277,7 @@ task automatic run_program();
           @(posedge clk_core);
       end
       OP_MEASURE:
-        measure_wedges(int'(word[15:0]));
+        measure_wedges(int'(word[15:0]), int'(word[31:16]));
       OP_SPI_ACROSS_RESET:
         spi_across_reset(word[38:32], word[15:0]);
       OP_IRQ: begin
@@ -246,6 +293,8 @@ task automatic run_program();
       end
       OP_TEST_MODE_WRITE:
         test_mode_write(word[38:32], word[15:0]);
+      OP_COUNTER_VIEW:
+        read_counter_across_step(word[38:32], word[15:0], int'(word[31:16]));
       OP_SAME: begin
         spi_read(word[6:0], value, command_time);
         if (value !== last_read[word[6:0]] + word[31:16])

@@ -1,6 +1,7 @@
 // SPI host, mode 0 at 20 MHz, bit-banged
 
 realtime spi_cs_rise_time = 0;
+realtime spi_cs_fall_time = 0;
 realtime spi_commit_time = 0;
 logic [15:0] sine_table [0:2047];
 
@@ -10,6 +11,7 @@ task automatic spi_select();
   while ($realtime < spi_cs_rise_time + 2 * SPI_HALF)
     #1;
   spi_cs_n = 1'b0;
+  spi_cs_fall_time = $realtime;
   #(SPI_HALF);
 endtask
 

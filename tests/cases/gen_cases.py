@@ -32,6 +32,7 @@ OP_STEP = 0x11
 OP_VID_HOLD = 0x12
 OP_SAME = 0x13
 OP_TEST_MODE_WRITE = 0x14
+OP_COUNTER_VIEW = 0x15
 
 SPOKE_VALID_GAPS = 1
 SPOKE_JUNK = 2
@@ -48,6 +49,9 @@ DISP_START = 2
 
 NO_FRAME = 0xFFFF
 BASE_CTRL = m.RASTER_EN
+
+# W, the longest fan in core cycles (design specification, section Wedge time)
+FAN_LIMIT = 2341
 
 
 class Scenario:
@@ -283,7 +287,8 @@ def workload():
             a += step
     for a in azimuths:
         sc.spoke(a, beats=2048, preload=False)
-    sc.emit(OP_MEASURE, len(azimuths), "measure each fan from its last beat to raster_idle")
+    sc.emit(OP_MEASURE, (FAN_LIMIT << 16) | len(azimuths),
+            f"measure each fan from its last beat to raster_idle, at most {FAN_LIMIT} cycles")
     sc.wait_idle()
     sc.read(m.DROP_COUNT, 0)
     sc.read(m.STEP_COUNT)
@@ -391,6 +396,21 @@ def spi():
     sc.read(m.STEP_COUNT)
     sc.read(m.IRQ_STATUS, mask=0x000B)
     sc.irq()
+
+    # The spoke ends with the next header, about 240 ns after that header's
+    # record is taken from the queue, and the step rule follows about 100 ns
+    # later. Reads that start 0 to 240 ns after the record is taken thus see
+    # the count step after the copy at the first spi_sck edge and before the
+    # read data is loaded.
+    sc.step("STEP_COUNT read while a spoke takes the step rule")
+    sc.write(m.IRQ_ENABLE, m.IRQ_STEP)
+    for index, offset in enumerate((0, 60, 120, 180, 240)):
+        sc.write(m.IRQ_STATUS, m.IRQ_STEP)
+        sc.spoke(4096 * (index % 2), beats=20, gap=10, preload=False)
+        sc.terminate(gap=10)
+        sc.emit(OP_COUNTER_VIEW, (m.STEP_COUNT << 32) | (offset << 16) | sc.chip.step_count,
+                f"STEP_COUNT reads {sc.chip.step_count - 1} or {sc.chip.step_count} as irq tells, from {offset} ns")
+        sc.wait_idle()
     sc.check_frame()
     sc.finish()
 
@@ -570,6 +590,18 @@ def display():
         sc.spoke(4096, beats=360, gap=10, preload=False)
     sc.terminate(gap=300)
     sc.wait_idle()
+
+    # The edge vector of azimuth 8190 gets components of 20,000 only, so the
+    # fan from 8190 to 2 reaches past the point 384 (S, C) of that edge, 166
+    # pixels out, from which a table of sines would take its bounding box.
+    sc.step("a fan across north from a short host table edge")
+    for index, value in ((1, 20000), (2046, 20000), (2, 5000), (2045, 50000)):
+        sc.write(m.SINE_ADDR, index)
+        sc.write(m.SINE_DATA, value)
+    for a in (8190, 2):
+        sc.spoke(a, beats=300, gap=300, preload=False)
+        sc.terminate(gap=300)
+        sc.wait_idle()
     sc.check_frame()
 
     sc.step("display off and on, other blanking")
@@ -606,7 +638,25 @@ def window():
         sc.spoke(a, beats=beats, gap=300)
     sc.terminate(gap=3000)
     sc.wait_idle()
+
+    sc.step("wide fans in three quadrants at one sample a pixel, so that every sample they reach shows")
+    sc.write(m.MAX_STEP, 0x00FF)
+    for p, a in ((7000, 7110), (2500, 2620), (5300, 5420)):
+        sc.spoke(p, beats=16, gap=1000)
+        sc.spoke(a, beats=400, gap=1400)
+    sc.terminate(gap=1000)
+    sc.wait_idle()
+
+    # In this fan of 133 counts a step waits for the words in window slots 4
+    # and 6, and the word of slot 6, fetched earlier, arrives first.
+    sc.step("a wide fan whose window words arrive out of slot order")
+    sc.write(m.SPP, 0x075A)
+    sc.spoke(4521, beats=16, gap=10)
+    sc.spoke(4654, beats=1136, gap=1400)
+    sc.terminate(gap=300)
+    sc.wait_idle()
     sc.read(m.STEP_COUNT)
+    sc.read(m.DROP_COUNT, 0)
     sc.check_frame()
     sc.finish()
 
