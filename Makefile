@@ -37,8 +37,11 @@ ci:
 	$(MAKE) -j 2 check-function place_global
 	$(MAKE) check-early check-floorplan check-reset check-reset-bad
 
-signoff: route
-	signoff run $(CONFIG)
+# the whole flow to GDS, then the sign-off command and the project's own
+# layout, reset and scan checks, each run whatever the others gave
+signoff: final
+	status=0; signoff run $(CONFIG) -D flow=$(FLOW_OUT) || status=1; \
+	$(MAKE) check-layout check-layout-bad check-reset check-reset-bad || status=1; exit $$status
 
 clean:
 	rm -rf build/*

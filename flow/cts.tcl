@@ -392,10 +392,6 @@ proc retrim {} {
     if {[sram_advance $name] > $target + $tolerance} {
       add_delays $sram
     }
-    if {[sram_advance $name] < $target - $tolerance && ![llength [sram_delays $inst]]} {
-      retap $sram
-      add_delays $sram
-    }
     foreach cell [sram_delays $inst] {
       if {[sram_advance $name] >= $target - $tolerance} {
         break
@@ -417,6 +413,10 @@ proc retrim {} {
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $out_net
       estimate_parasitics -placement
+    }
+    if {[sram_advance $name] < $target - $tolerance} {
+      retap $sram
+      add_delays $sram
     }
     puts [format "%s: advance %.3f ns after trim" $name [sram_advance $name]]
   }

@@ -1,11 +1,13 @@
-# GDS of psc_chip from the final DEF, with seal ring and metal fill
+# GDS of psc_chip from the final DEF, with seal ring and fill
 # (klayout -n sg13g2 -zz -r flow/gds.py)
 import os
 import re
-import subprocess
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fill
 
 out = os.environ["FLOW_OUT"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
@@ -75,12 +77,25 @@ save.write_context_info = False
 chip.write(streamed, save)
 print(f"streamed {streamed}: die {die.width() * chip.dbu:.2f} x {die.height() * chip.dbu:.2f} um")
 
-# Metal and top-metal fill by the kit's script. Its Activ and poly step runs
-# for far too long on a die of this size, so Activ fill is left out.
-filler = os.path.join(pdk, "libs.tech", "klayout", "tech", "scripts", "filler.py")
-environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(pdk, "libs.tech", "klayout"))
-result = subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", filler, "-rd", f"output_file={target}",
-                         "-rd", "no_activ", streamed], env=environment, timeout=3600)
-if result.returncode != 0 or not os.path.exists(target) or os.path.getmtime(target) < os.path.getmtime(streamed):
-    sys.exit(f"fill failed with code {result.returncode}")
+# Fill. The kit's filler.py took 17 minutes and 14 GB on this die even
+# without its Activ step, so the fill is our own (fill.py), worked in tiles
+# on 4 threads. Metal1 fill runs at the row pitch from the rows'
+# origin in the DEF.
+units = 1000
+rows = set()
+with open(source) as stream:
+    for line in stream:
+        if line.startswith("COMPONENTS"):
+            break
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        if line.startswith("ROW "):
+            rows.add(int(line.split()[4]))
+rows = sorted(y / units for y in rows)
+assert len(rows) > 1, f"{source} has no rows"
+row_pitch = min(upper - lower for lower, upper in zip(rows, rows[1:]))
+macro_cells = {cell.cell_index() for cell in chip.each_cell() if cell.name in macros}
+fill.fill(chip, chip_top, chip.cell(seal), macro_cells, rows[0], row_pitch, threads=4)
+
+chip.write(target, save)
 print(f"wrote {target}")

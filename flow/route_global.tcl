@@ -30,6 +30,22 @@ report_worst_slack -max -digits 3 > $reports/route_global_summary.txt
 report_tns -digits 3 >> $reports/route_global_summary.txt
 report_worst_slack -min -digits 3 >> $reports/route_global_summary.txt
 
+# Repair on the routed wires. Nets that the router takes round a bank or
+# the notch can grow by millimetres behind a small driver (13.9 ns through
+# one inverter in r1), so slew and capacitance come first, then setup and
+# hold. The router's incremental mode legalizes new buffers within 240 um,
+# and those that repair drops over a bank or the notch then fail (DPL-0036),
+# so the repaired design is legalized with a wider reach and routed afresh.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {1500 300}
+check_placement -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/route_global_setup.txt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/route_global_hold.txt
+
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/route_antennas_global.txt
