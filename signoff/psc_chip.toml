@@ -86,6 +86,7 @@ reason = "write address and data held by the SPI side from the write toggle unti
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_half_ctrl.grant_half", "u_core.u_csr.thresh"]
+to = ["u_core.u_vid_in.*"]
 modes = ["func"]
 reason = "granted half and threshold held by the core from their toggles until the video side has loaded them"
 
