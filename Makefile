@@ -19,7 +19,7 @@ cases:
 
 # sign-off groups that need only the sources
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # constraints and taps on the placed database
 check-early: build/flow/place_global.odb

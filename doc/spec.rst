@@ -916,6 +916,19 @@ with the activity of the sustained workload. The chip is flat, so the whole
 3% belongs to this one level. TopMetal2 lines wider than 5 um keep 5 um
 apart where they run side by side for more than 50 um, the ring included.
 
+Routing
+-------
+
+Signals and clocks run on Metal2 to TopMetal1. The SRAMs block Metal1 to
+Metal4, so TopMetal1, the vertical top metal, is what lets a net cross a
+bank upright, for example between the pocket above bank 5 and the hub.
+Without it the first global route overflowed by about 36,000 over banks
+3 to 5 and the notch (run record Routing: first global route of the full
+design). The notch is blocked on every routing layer, since it is kept
+for the analog group's blocks. The global router runs below the capacity
+of Metal2 (0.5) and Metal3 (0.35), which hold the cells' pin access, and
+at 0.1 on the layers above.
+
 Scan
 ----
 
@@ -927,7 +940,10 @@ Those trees are shorter than the core tree, so their flops shift earlier,
 and a hop from them into a core flop would fail hold at the fast corner.
 It is never repaired in ``func``, where it is a crossing, so a lockup latch
 sits at each hop between two clock trees. The chains are ordered so that
-each crosses between trees as rarely as possible.
+each crosses between trees as rarely as possible. Each chain's end reaches
+its ``scan_out`` pad through an AND with ``test_mode``. The pad then stays
+low outside test, as in the RTL, and the last flop of a chain, which
+toggles in functional use, has no path to a pin at 90 MHz.
 
 The falling-edge display output flops sit at the head of a chain, right
 after its scan input. The only mixed-edge hop is then from a falling-edge
