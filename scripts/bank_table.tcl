@@ -14,6 +14,28 @@ foreach file [list $database $parasitics $constraints] {
   }
 }
 
+# Routed lengths by net, from the database through the Python reader,
+# since the Tcl binding returns the length as a pointer
+set lengths_file [file rootname $table]_lengths.tsv
+if {[catch {exec openroad -python -exit scripts/net_lengths.py $database $lengths_file} message] && ![file exists $lengths_file]} {
+  puts "FAIL bank_table: net lengths not read: $message"
+  exit 1
+}
+set lengths {}
+set stream [open $lengths_file]
+foreach line [split [read $stream] "\n"] {
+  if {$line ne ""} {
+    lassign [split $line "\t"] name length
+    dict set lengths $name $length
+  }
+}
+close $stream
+file delete $lengths_file
+if {![dict size $lengths]} {
+  puts "FAIL bank_table: no routed net in $database"
+  exit 1
+}
+
 read_db $database
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -25,7 +47,7 @@ set block [ord::get_db_block]
 # Worst slow-corner path into the given pins, with the routed length of
 # every net along it
 proc worst_path {args} {
-  global block
+  global block lengths
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1 {*}$args]
   if {![llength $ends]} {
     return {}
@@ -40,12 +62,12 @@ proc worst_path {args} {
       continue
     }
     dict set seen [get_full_name $net] 1
-    set wire [[sta::sta_to_db_net $net] getWire]
-    if {$wire eq "NULL"} {
-      puts "FAIL bank_table: net [get_full_name $net] is not routed"
+    set db_name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $lengths $db_name]} {
+      puts "FAIL bank_table: net $db_name is not routed"
       exit 1
     }
-    set length [expr {$length + double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
+    set length [expr {$length + [dict get $lengths $db_name]}]
   }
   return [list $length [get_property $end slack]]
 }
