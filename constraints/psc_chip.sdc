@@ -155,4 +155,10 @@ if {$shift} {
   set_input_delay -clock clk_core -max $test_budget $shift_inputs
   set_output_delay -clock clk_core -min 0.0 $shift_outputs
   set_output_delay -clock clk_core -max $test_budget $shift_outputs
+
+  # The display registers launch on the falling clk_core edge, half a
+  # shift period after the others, and only scan_out is strobed while the
+  # chains shift. The display pins are left out of setup here; their hold
+  # stays checked.
+  set_false_path -setup -to $display_outputs
 }

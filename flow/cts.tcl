@@ -486,10 +486,14 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 
-# SRAM clock advance trimmed again, then a last repair round for the paths
-# that the trim moved
+# SRAM clock advance trimmed again, then the other clock fixes and a last
+# repair round for the paths that they moved
 estimate_parasitics -placement
 retrim
+source flow/clock_fix.tcl
+split_clock_fanout
+port_register_skew
+test_leg_delay
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05

@@ -11,7 +11,17 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas on the routed wires. The repair at global route leaves some,
+# since the router's layer choice differs (137 nets in r1), so diodes go
+# in and the router takes those nets again.
+# The fill cells come out first to make room for the diodes.
+check_antennas -report_file $reports/route_antennas_first.txt
+remove_fillers
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/route_antennas.txt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Databases, DEF and netlist, written before extraction

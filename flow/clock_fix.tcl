@@ -1,0 +1,242 @@
+# Clock tree fixes after the tree is built, with parasitics loaded
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Roots that the tree builder left over the fanout limit of 8 (the gated
+# threshold clock and the SPI clock mux each had one buffer for every sink)
+# get a buffer for each group of eight sinks, grouped along x.
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![string match clkbuf_* [$source getName]] && ![string match *gcp* [[$source getMaster] getName]]} {
+      continue
+    }
+    set ordered [lsort -real -index 0 [lmap iterm $loads {list [lindex [center_of [$iterm getInst]] 0] $iterm}]]
+    set groups [expr {([llength $ordered] + 7) / 8}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+      set group [lmap entry [lrange $ordered $start [expr {$start + $size - 1}]] {lindex $entry 1}]
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [center_of [$iterm getInst]] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+      }
+      set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -load_pins [lmap iterm $group {pin_of $iterm}] -location $location \
+        -buffer_name clk_split_$split -net_name clk_split_net_$split
+      incr split
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads, now $groups buffers"
+  }
+  return $split
+}
+
+# Clock tree nets below clk_core, with loads, place and driver arrival
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [center_of $inst] x y
+    lappend nets [list $output [expr {[llength [$output getITerms]] - 1}] $x $y \
+      [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+  }
+  return $nets
+}
+
+# The input of a clock cell moves to the tree net nearest it whose arrival
+# is earlier by about the given shift.
+proc tap_earlier {cell shift} {
+  set input [$cell findITerm A]
+  set now [get_property [get_pins [$cell getName]/A] arrival_max_rise]
+  set target [expr {$now - $shift}]
+  lassign [center_of $cell] x y
+  set best {}
+  foreach window {0.15 0.3 0.6} {
+    foreach candidate [tree_nets] {
+      lassign $candidate net loads tap_x tap_y arrival
+      if {$loads >= 8 || $arrival > $target + 0.05 || $arrival < $target - $window} {
+        continue
+      }
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    if {[llength $best]} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    puts "no tree net for [$cell getName] at [format %.3f $target] ns"
+    return 0
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  return 1
+}
+
+# Registers on port paths of clk_core that sit more than 0.25 ns off the
+# mean clock arrival. Where a clock cell drives only such registers, it is
+# tapped earlier or later on the tree. The falling-edge display registers
+# count from the falling edge.
+proc port_register_skew {} {
+  set block [ord::get_db_block]
+  set half [expr {[get_property [get_clocks clk_core] period] / 2}]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getType] ne "CORE" || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+    if {$clocks ne "clk_core"} {
+      continue
+    }
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clk_core mean register arrival %.3f ns" $mean]
+
+  set registers {}
+  foreach pin [concat [get_fanin -to [get_ports {disp_* irq}] -startpoints_only -flat] \
+                 [get_fanout -from [get_ports {vid_data* vid_valid vid_spoke_start spi_mosi spi_cs_n}] -endpoints_only -flat]] {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL" || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+    if {$clocks ne "clk_core"} {
+      continue
+    }
+    dict set registers [$inst getName] $inst
+  }
+  set moved 0
+  set drivers {}
+  dict for {name inst} $registers {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set driver [$clock_net getFirstOutput]
+    set cell [$driver getInst]
+    if {[string match sg13g2_inv* [[$cell getMaster] getName]]} {
+      set arrival [expr {$arrival - $half}]
+    }
+    dict lappend drivers [$cell getName] [list $name [expr {$arrival - $mean}]]
+  }
+  dict for {cell_name entries} $drivers {
+    set cell [$block findInst $cell_name]
+    set offsets [lmap entry $entries {lindex $entry 1}]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set sinks [expr {[llength [[[$cell findITerm [expr {[string match sg13g2_inv* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet] getITerms]] - 1}]
+    puts [format "port registers on %s: %d of %d sinks, %+.3f ns from the mean" $cell_name [llength $entries] $sinks $offset]
+    if {abs($offset) <= 0.25 || [llength $entries] < $sinks} {
+      continue
+    }
+    if {$offset > 0} {
+      incr moved [tap_earlier $cell $offset]
+    } else {
+      puts "  $cell_name is early; left as it is"
+    }
+  }
+  return $moved
+}
+
+# The cell that starts a register's clock: a pad, a clock mux or a divider,
+# found by walking up through buffers, inverters and clock gates
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match *gcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+}
+
+proc mean_arrival_of {registers} {
+  set sum 0.0
+  foreach name $registers {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+# In shift the video and SPI trees hang on clk_core behind their clock
+# muxes, and run about 2 ns ahead of the core tree. Delay cells on each
+# mux's clk_core input bring them within 0.25 ns of the core registers'
+# mean, which touches the shift mode alone.
+proc test_leg_delay {} {
+  set block [ord::get_db_block]
+  set_case_analysis 1 [get_ports test_mode]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getType] ne "CORE" || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    dict lappend groups [clock_source [[$inst findITerm CLK] getNet]] [$inst getName]
+  }
+  set core [mean_arrival_of [dict get $groups u_pad_clk_core]]
+  set inserted 0
+  foreach mux {u_core.u_vid_clk_mux.u_mux u_core.u_spi_clk_mux.u_mux} {
+    if {![dict exists $groups $mux]} {
+      puts "no registers behind $mux"
+      continue
+    }
+    set registers [dict get $groups $mux]
+    set gap [expr {$core - [mean_arrival_of $registers]}]
+    puts [format "%s: %d registers %.3f ns ahead of the core mean in shift" $mux [llength $registers] $gap]
+    for {set step 0} {$step < 8 && $gap > 0.25} {incr step} {
+      set pin [get_pins $mux/A1]
+      set name clk_test_leg_[string map {u_core. "" .u_mux ""} $mux]_$step
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name $name -net_name ${name}_net
+      set gap [expr {$core - [mean_arrival_of $registers]}]
+      incr inserted
+    }
+    puts [format "%s: %.3f ns after %d delay cells" $mux $gap $inserted]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return $inserted
+}
