@@ -99,6 +99,15 @@ Area is the standard-cell area.
      - 35,922 after three rounds (probe)
      - not run
      - 
+   * - r1 routed, sign-off trial
+     - ba7daa5
+     - detailed route (no marker), GDS, whole sign-off run
+     - -11.766 (sign-off, func, slow)
+     - -1,515 (994 endpoints)
+     - -1.206 (sign-off, func, fast)
+     - 0 (TopMetal1 for signals)
+     - 0 router markers
+     - 
 
 Records:
 
@@ -108,6 +117,7 @@ Records:
 - Placement timing: the stall network, adders and scan_en (place-2 to place-5)
 - Clock tree: first trial on the full design (cts-1, cts-2)
 - Routing: first global route of the full design (r1)
+- Sign-off: first trial on a routed database (r1)
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -109,3 +109,8 @@ scheme = "reset"
 from = ["rst_n", "u_core.u_csr.vid_reset"]
 modes = ["func"]
 reason = "chip reset into the reset synchronizers of clk_core and vid_clk; the video reset register joins rst_n at the video synchronizer"
+
+# The kit's extra rules are left out, as a release run over 10,000 cells
+# does; on this die they add over an hour to every run.
+[decks]
+extra_rules = false
