@@ -38,18 +38,19 @@ $(FLOW_OUT)/reports/place.png: $(FLOW_OUT)/place.odb flow/image.py
 	  > $(FLOW_LOGS)/image.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/image.log; exit 1; }
 
 # Back end: scan stitching, clock tree, routing and GDS
-.PHONY: scan cts route_global route final
+.PHONY: scan cts route_global route eco final
 
 scan: $(FLOW_OUT)/scan.odb
 cts: $(FLOW_OUT)/cts.odb
 route_global: $(FLOW_OUT)/route_global.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place_global.odb flow/scan.py $(FLOW_COMMON)
 	$(OPENROAD) -python -exit flow/scan.py > $(FLOW_LOGS)/scan.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/scan.log; exit 1; }
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_fix.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/cts.log; exit 1; }
 
 $(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl $(FLOW_COMMON)
@@ -59,6 +60,10 @@ $(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl $(FLOW_C
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route_global.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route.log; exit 1; }
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/gds.py flow/fill.py
+# eco.tcl repairs on the routed database and writes final.* again
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/route.odb flow/eco.tcl flow/clock_fix.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco.log; exit 1; }
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/eco.odb flow/gds.py flow/fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
