@@ -83,7 +83,9 @@ runs pass at commit 9d3a453.
        edge, derived from the macro outlines and sized from the
        synthesis (3.084 mm box, 283.84 um channels).
      - floorplan check (``scripts/check_floorplan.py``) passes at global
-       placement, commit 1f5ad2e; the check on the routed design is open
+       placement in CI; run r2 routed it with no overflow and no router
+       marker, and ``make check-layout`` passes on it (utilization, pad
+       list and pin map)
    * - DR-8
      - The smallest L for the first layout left 2.6 mm2 for about
        0.77 mm2 of cells, 29% against 53%.
@@ -91,15 +93,19 @@ runs pass at commit 9d3a453.
      - Compact L, per-bank queues at the hub, only the pipeline registers
        in the channels; box sized from the synthesis.
      - starting utilization 54.4% against 53%; the 60.48 um step of the
-       box moves it by 5 to 6 points, and the nearest step was taken
+       box moves it by 5 to 6 points, and the nearest step was taken.
+       Routed (r2), cells take 67.7% of the same area
    * - DR-9
      - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
        gives about -0.4 ns on 1,400 inputs; negative setup was read as
        positive.
      - minor
      - SRAM clocks 1.0 to 1.2 ns early, which also widens the read capture.
-     - hold at slow and fast after the clock tree, and the per-bank
-       table; open, needs the clock tree and routing
+     - r2: eight SRAM clocks 1.04 to 1.17 ns ahead, bank 0 and the line
+       buffer 0.976 and 0.982 ns; the sign-off's hold at SRAM inputs
+       passes except three inputs of bank 7 at the fast corner (-0.09 ns,
+       open); the per-bank table (``runs/bank_table.rst``) is positive on
+       every path
    * - DR-10
      - After ``rst_n`` the banks hold power-up data that never resolves in
        four-state simulation; spokes before the table load use random
@@ -118,8 +124,12 @@ runs pass at commit 9d3a453.
        repaired in ``func``.
      - minor
      - Lockup latch at each hop between clock trees.
-     - shift hold at fast and the scan flush simulation; open, needs the
-       clock tree and routing
+     - r2: the scan flush passes through all four chains of the routed
+       netlist; shift hold fails on 23 endpoints at fast (-0.302 ns). The
+       worst paths that the report lists are inside the core tree (into
+       bank 5's controller and the ``xbar``) and at bank 7's SRAM inputs,
+       none at a hop between trees; the rest are open with the other
+       hold misses
    * - R2-1
      - A rasterizer reset in mid-line either waits for pipelines that
        scan-out keeps refilling, or clears a scan-out read or a decay

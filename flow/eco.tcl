@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 # Extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_before.spef
+read_spef -corner slow $out/eco_before.spef
+read_spef -corner fast $out/eco_before.spef
 report_worst_slack -max -digits 3 > $reports/eco_before.txt
 report_tns -digits 3 >> $reports/eco_before.txt
 report_worst_slack -min -digits 3 >> $reports/eco_before.txt
@@ -78,6 +81,12 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+
+# r2's report here read +0.186 ns where the sign-off read -4.77 ns. The
+# in-session extraction may annotate one corner only, so the SPEF is read
+# into both corners explicitly, as the per-bank table does.
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
 set summary $reports/eco_summary.txt
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {

@@ -11,65 +11,93 @@ chip is built flat as `psc_chip` on IHP SG13G2 at 90 MHz, with ten SRAM
 macros and 64 pads in an LQFP-64, and an L-shaped core whose north-east
 quarter is kept free.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture is the placed database of the run `place-5` (commit f6f8b7f):
-banks along the south edge and above the bottom channel, two banks in the
-north-west arm, line buffer and sine table on the west edge, the empty
-north-east quarter, and the pad ring.
+The picture is the routed database of run r2 (made by `flow/image.py` from
+its DEF): banks along the south edge and above the bottom channel, two
+banks in the north-west arm, line buffer and sine table on the west edge,
+the logic in the channels (yellow: routing), the empty north-east quarter,
+and the pad ring.
 
 ## Targets and results
 
 Figures are from the runs named; `runs/README.rst` has the run table and a
-record of each run that decided something.
+record of each run that decided something. r2 is the first full pass:
+floorplan to GDS, the whole sign-off and the project's own layout checks.
+It ran its placement and clock tree at commit ba7daa5 and its routing at
+d195b88 (see runs/route_r2.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | WNS +0.115 ns, TNS 0 after placement (estimated wires, ideal clocks); clk_core register paths +0.114 ns | place-5 |
-| Video, SPI, display clocks | 20, 50, 22.222 ns | met after placement; disp_clk +0.274 ns | place-5 |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup -4.773 ns on 510 of 26,439 endpoints (TNS -490.5 ns); typical and fast corners met | r2, sign-off |
+| Hold, every mode and corner | 0 ns | func -0.146 (slow), -0.255 (typical), -0.336 ns (fast); shift -0.146 to -0.302 ns | r2, sign-off |
+| Shift mode, 25 MHz | setup met | met | r2, sign-off |
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
-| Shortest spoke without drops | (derived) | 1,304 samples | from the wedge time, design specification |
-| Planned size | 64,000 cells, 96,000 at most | 74,642 cells; size check PASS (74,608 synthesized cells, limit 96,000 buffers and ties aside) | synthesis of place-5 |
-| Starting utilization | 53% of the core left by notch, macros, halos | 54.4% (core box 3.084 mm, die 3.931 mm; the 60.48 um grid step nearest 53%) | floorplan of place-5 |
-| Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | latency 3.73 to 4.84 ns; SRAM taps 1.04 to 1.14 ns, three below 1.0 after repair; setup -4.20 ns, hold -1.67 ns | cts-2 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off on the flat chip | SIGNOFF PASS | not run: no routed database yet | |
-| Per-bank table | positive slack on every bank | not made yet: needs routing | |
-| Pad list and pin map against layout | match | PASS at global placement | floorplan check in CI |
-| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.8% lines and 99.5% branches, mutants 24 of 30 (control 15 of 20) | sign-off function runs |
+| Planned size | 64,000 cells, 96,000 at most | size check PASS (74,605 synthesized cells) | r2, sign-off |
+| Utilization of the core left by notch, macros, halos | 53% at the start | 54.4% at placement; 67.7% routed (1.86 mm2 of cells, no fill) | r2, floorplan check and `make check-layout` |
+| Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | eight SRAMs 1.04 to 1.17 ns, bank 0 and the line buffer 0.976 and 0.982 ns; two roots with 32 and 16 sinks | r2, `cts_clock.txt`, sign-off |
+| Routing | no marker, no overflow | 0 router markers, 0 overflow, 11.44 m of wire | r2 |
+| Antennas | none | 11 nets | r2, sign-off |
+| Static IR drop | 3% per rail | see Status | r2, sign-off |
+| DRC, LVS | clean | see Status | r2, sign-off |
+| Per-bank table | positive slack on every bank | every path positive; worst bank 6 request +6.02 ns, longest bank 5 return 7,511 um at +2.30 ns (`runs/bank_table.rst`) | r2, `make check-layout` |
+| TopMetal2 spacing, pad list, scan flush | clean | PASS | r2, `make check-layout` |
+| Four-state reset simulation | no control output unknown | PASS | `make check-reset` |
+| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.85% lines and 99.49% branches, mutants 26 of 30 (control 17 of 20) | sign-off function runs, bench of commit cc93ee6 on the RTL of 662fb1c |
 
 ## Status
 
-Figures above are from commit f6f8b7f unless the run column says otherwise. RTL is not frozen.
+RTL is frozen at commit 662fb1c: no file under `rtl/` has changed since,
+and the runs above found nothing that calls for an RTL change. Coverage
+runs in CI from the freeze on.
+
+The design is not signed off. The whole sign-off ran on r2; its verdict
+and every failing check stand in `signoff/pending` with their figures.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
-  all seven bench runs pass under the sign-off command
-- constraints by mode (`func`, `shift`, and the flow's own with the scan
-  enable free), passing the sign-off's early check on the placed database
-- floorplan, pad ring, macro placement, power grid, scan replacement and
-  stitching (four chains), global and detailed placement
+  bench, coverage and mutants pass under the sign-off command
+- constraints by mode (`func`, `shift`, and the flow's own), passing the
+  sign-off's sdc, constrained and exceptions checks on the routed chip
+- floorplan, pad ring (supply pads on the chip's nets), macro placement,
+  power grid (the sign-off's grid check passes), scan replacement and
+  stitching with lockup latches (scan flush passes on the routed netlist)
+- clock tree with the SRAM clock advance, global and detailed routing with
+  no overflow and no marker, own fill, seal ring, GDS
+- crossings (every crossing listed and checked), equivalence of the routed
+  netlist with synthesis, the bench on both netlists (gatesim)
 
-Open (each also in `signoff/pending` or `tb/pending` where the sign-off
-command judges it):
-- hold (-0.584 ns at placement) waits for the clock tree and its repair
-- mutants: 24 of 30 caught against a bar of 26 of 30 (control logic 15 of 20, bar 14)
-- bank controller placement regions: the legalizer could not place them,
-  so the controllers are placed by connectivity
-- clock tree: in the second trial (cts-2) the register tree spreads from
-  3.73 to 4.84 ns and the SRAM clocks are tapped 1.04 to 1.14 ns ahead of
-  their banks, but three drift below 1.0 ns during repair; after repair
-  setup reads -4.20 ns (TNS -9.1 ns) and hold -1.67 ns. The worst setup
-  path is `scan_out[3]`, timed in the functional mode over 3.3 mm from its
-  chain end
-- routing, GDS with seal ring and fill, and the whole sign-off run; the
-  per-bank table, IR drop and the four-state reset simulation (the scripts
-  for routing, GDS, scan flush, TopMetal2 spacing and the per-bank table
-  exist but have not run on the full design)
+Open:
+- setup at the slow corner: the repair at global route put hold delay
+  cells on setup-critical wires, steered by a post-route report that read
+  +0.186 ns where the sign-off reads -4.773 ns
+- hold on 1 to 26 endpoints, the removal of `spi_cs_n` at the SPI frame
+  flag (-0.10 to -0.16 ns), and pulse width at bank 5's controller
+- electrical: slew on 1,628 pins and capacitance on 432 at the slow
+  corner, and the two clock roots over the fanout limit
+- clocks: port skew of the falling-edge display registers (0.81 ns
+  against 0.5 ns) and of the SPI registers in shift (1.65 ns against
+  1.2 ns), and clock-pin slew at bank 5's controller
+- 11 antenna nets
+- the ECO stage (`make eco`), which splits the two clock roots, retaps the
+  display registers' inverters, delays the clock muxes' test legs and
+  repairs on extracted wires, has run only as a trial on r1, stopped in
+  its detailed routing; it is not yet in the chain to the GDS
+- banks 5 and 6 face each other across a pocket closed by the notch, so
+  their controllers' traffic goes round bank 5 (bank 5's return path is
+  7.5 mm of wire); a floorplan that turns bank 5 toward the hub is not
+  made yet
+- bank controller placement regions (the legalizer could not place them)
+- SRAM clock advance of bank 0 and the line buffer, 18 to 24 ps under
+  1.0 ns
+- the flow's `cts.tcl` now also holds the clock fixes above; they have
+  run inside the ECO trial only, not in a run from the placement
 - the design is 2.3 times the planned 32,000 cells, so the die is 3.93 mm
   rather than about 3.6 mm
 
-The design is not signed off.
+The SDC sets no `set_max_transition -clock_path`, so no own clock-path
+slew script is needed; the sign-off's clock-pin slew check covers the
+tree.
 
 ## Using the repository
 
@@ -77,33 +105,44 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through global placement, the sign-off's early check of the placed
-database, and the floorplan and scan check (which must also fail on the bad
-settings in `tests/cases/floorplan_bad.cfg`).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through global placement, the sign-off's early check of
+the placed database, the floorplan and scan check (which must also fail
+on the bad settings in `tests/cases/floorplan_bad.cfg`), and the
+four-state reset simulation with its failing case.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place_global`, `scan`, `place` | flow stages, each saving a database under `build/flow/` |
-| `make cts`, `route`, `final` | clock tree, routing and the GDS (not yet run to the end on the full design) |
-| `make check-function` | sign-off lock, design, bench and mutants |
+| `make cts`, `route_global`, `route`, `final` | clock tree, global and detailed routing, GDS with seal ring and fill |
+| `make eco` | repair on the routed database (not yet in the chain to the GDS) |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/psc_chip.toml`, then `check-layout`, `check-layout-bad`, `check-reset` and `check-reset-bad` |
+| `make check-layout`, `check-layout-bad` | utilization, pad list and pin map, TopMetal2 spacing, per-bank table, scan flush on the final files, and each on a bad input |
+| `make check-reset`, `check-reset-bad` | four-state reset simulation in Icarus, and its failing case |
+| `make check-function` | sign-off lock, design, bench, coverage and mutants |
 | `make check-early`, `check-floorplan` | sign-off early check and the floorplan check on the placed database |
 | `make model` | Murphi models of the frame-bank pipeline (needs the Debian package `rumur`) |
 | `make cases` | the bench's expected data, from the reference model |
 | `tb/run.sh [test ...]` | the chip bench in Verilator, outside the sign-off command |
 | `tests/bank/run.sh` | the directed forwarding bench of the frame banks |
 
+`FLOW_OUT=...` moves the flow's folder; `make signoff` passes it to the
+sign-off command. A whole run takes about four hours on 8 threads: clock
+tree 25 minutes, global routing with its repair 40, detailed routing
+with the antenna round 105, sign-off about an hour.
+
 Tools the project needs: the `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
-OpenROAD, Verilator, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK at
-`$PDK_ROOT/ihp-sg13g2`, and the OpenROAD flow's platform files at
-`$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in place.
+OpenROAD, Verilator, Icarus Verilog 13, KLayout, Python 3 with NumPy,
+the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, and the OpenROAD flow's
+platform files at `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow
+reads in place.
 
 ## Documents
 
-- `doc/spec.rst`: design specification, floorplan and clocking
+- `doc/spec.rst`: design specification, floorplan, routing and clocking
 - `doc/interface.rst`: ports, registers and behaviour, for verification
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
 - `doc/pads.rst` and `doc/pad_list.csv`: the pad list, read by the floorplan
-- `runs/`: the run table and the run records
+- `runs/`: the run table, the run records and the per-bank table
