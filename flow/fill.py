@@ -27,13 +27,22 @@ FRONT_END_SPACE = 1.1
 # top-metal fill at most 10 um (TM1Fil.a1, TM2Fil.a1).
 METAL_PASSES = {
     "Metal1": [([(0.0, 0.64, 2.0, 3.14)], (2.6, None)), ([(0.0, 0.0, 1.0, 1.0)], (1.5, 1.5))],
-    "Metal2": [([(0.0, 0.0, 3.0, 3.0)], (4.2, 4.2)), ([(0.0, 0.0, 1.2, 1.2)], (1.7, 1.7))],
-    "Metal3": [([(0.0, 0.0, 3.0, 3.0)], (4.4, 4.4)), ([(0.0, 0.0, 1.2, 1.2)], (1.8, 1.8))],
+    "Metal2": [([(0.0, 0.0, 3.0, 3.0)], (4.2, 4.2))],
+    "Metal3": [([(0.0, 0.0, 3.0, 3.0)], (4.4, 4.4))],
     "Metal4": [([(0.0, 0.0, 3.0, 3.0)], (4.6, 4.6)), ([(0.0, 0.0, 1.2, 1.2)], (1.9, 1.9))],
     "Metal5": [([(0.0, 0.0, 3.0, 3.0)], (4.6, 4.6)), ([(0.0, 0.0, 1.2, 1.2)], (1.9, 1.9))],
     "TopMetal1": [([(0.0, 0.0, 5.0, 10.0)], (8.05, 13.05)), ([(0.0, 0.0, 5.0, 5.0)], (8.05, 8.05))],
     "TopMetal2": [([(0.0, 0.0, 5.0, 10.0)], (8.05, 13.05)), ([(0.0, 0.0, 5.0, 5.0)], (8.05, 8.05))],
 }
+
+# Between the routed wires of the standard-cell area no box of a fixed grid
+# fits, and the 800 um windows there stay below 25 % on Metal2 (MFil.h).
+# On these layers the last pass therefore takes the free space as it is,
+# opened to the minimum fill width of 1 um (MFil.a1) and cut by 0.42 um
+# gaps (MFil.b) into pieces of at most 5 um (MFil.a2).
+CARVED = ("Metal2", "Metal3")
+CARVE_WIDTH = 1.0
+CARVE_PITCH = 5.42
 
 # Activ and GatPoly fill lie side by side, 0.8 um apart, and never cross, so
 # that they form no transistor. Their width is at most 5 um (AFil.a,
@@ -48,7 +57,7 @@ FRONT_END_PASS_SPACE = 0.8
 TILE = 400.0
 
 
-def tiled(layout, die, inputs, expression, pitch, phase, space, threads):
+def tiled(layout, die, inputs, expression, pitch, phase, space, threads, setup=""):
     """Region of `expression`, in tiles whose edges fall on `phase` modulo `pitch`.
 
     Also returns the tile edges, widened by `space` on either side."""
@@ -67,7 +76,7 @@ def tiled(layout, die, inputs, expression, pitch, phase, space, threads):
     processor.tile_size(*size)
     processor.tile_origin(*start)
     processor.tiles(*counts)
-    processor.queue(f"_output(result, {expression})")
+    processor.queue(f"{setup}_output(result, {expression})")
     processor.execute("fill")
 
     seams = pya.Region()
@@ -88,16 +97,44 @@ def place(layout, top, region, name, boxes, pitch, origin, space):
         cell.shapes(layout.layer(layer, FILLER)).insert(pya.DBox(left, bottom, right, upper))
     footprint = cell.bbox()
     remaining = pya.Region()
+    untouched = pya.Region()
     region.merged_semantics = False
     top.fill_region(region, cell.cell_index(), footprint,
                     pya.Vector(round(pitch[0] * scale), 0), pya.Vector(0, round(pitch[1] * scale)),
                     pya.Point(round(origin[0] * scale) + footprint.left, round(origin[1] * scale) + footprint.bottom),
-                    remaining, pya.Vector(round(space * scale), round(space * scale)), None)
+                    remaining, pya.Vector(round(space * scale), round(space * scale)), untouched)
     placed = sum(parent.inst().size() for parent in cell.each_parent_inst())
-    return remaining, placed
+
+    # fill_region hands back the polygons that took no cell at all apart
+    # from what is left of the others. Both stay free for the next pass.
+    return remaining + untouched, placed
 
 
-def fill_passes(layout, top, die, label, inputs, expression, passes, origin_y, space, threads):
+def carve(layout, top, die, region, name, layer, pitch, phase, space, threads):
+    """Fills `region` with pieces of itself and returns their number."""
+    half = round(CARVE_WIDTH / 2 / layout.dbu)
+    gap = round(space / layout.dbu)
+    cuts = pya.Region()
+    for number in range(math.ceil(max(die.width(), die.height()) / CARVE_PITCH) + 1):
+        offset = number * CARVE_PITCH
+        cuts.insert(pya.DBox(die.left + offset - space, die.bottom, die.left + offset, die.top).to_itype(layout.dbu))
+        cuts.insert(pya.DBox(die.left, die.bottom + offset - space, die.right, die.bottom + offset).to_itype(layout.dbu))
+
+    # On slanted edges the opening can reach beyond the free space, so the
+    # pieces are clipped back to it. That and an opening that leaves two
+    # pieces touching at a corner give width or space errors, which the
+    # checks below find. Such pieces are dropped.
+    setup = (f"var room = (free & _tile) - cuts; "
+             f"var piece = ((free & _tile).sized(-{half}).sized({half}) - cuts).sized(-{half}).sized({half}) & room; ")
+    expression = f"piece.not_interacting(piece.width_check({2 * half}).polygons(1) + piece.space_check({gap}).polygons(1))"
+    pieces, _ = tiled(layout, die, {"free": region, "cuts": cuts}, expression, pitch, phase, space, threads, setup)
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, FILLER)).insert(pieces)
+    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    return pieces.count()
+
+
+def fill_passes(layout, top, die, label, inputs, expression, passes, origin_y, space, threads, carved=None):
     start = time.time()
     boxes, pitch = passes[0]
     left = min(box[1] for box in boxes)
@@ -117,6 +154,13 @@ def fill_passes(layout, top, die, label, inputs, expression, passes, origin_y, s
         name = f"fill_{label.lower()}_{number + 1}"
         region, placed = place(layout, top, region, name, boxes, pitch, (0.0, origin_y if number == 0 else 0.0), space)
         counts.append(placed)
+
+    # The pieces are made in the same tiles, whose edges the region keeps off
+    if carved is not None:
+        if len(passes) == 1:
+            region -= seams
+        name = f"fill_{label.lower()}_{len(passes) + 1}"
+        counts.append(carve(layout, top, die, region, name, carved, passes[0][1], phase, space, threads))
     print(f"{label} fill: {' + '.join(str(count) for count in counts)} cells in {time.time() - start:.0f} s")
 
 
@@ -163,7 +207,8 @@ def fill(layout, top, seal, macros, row_origin, row_pitch, threads=4):
         passes = [([(number, *box) for box in boxes], (pitch_x, pitch_y or row_pitch))
                   for boxes, (pitch_x, pitch_y) in METAL_PASSES[name]]
         origin_y = row_origin if name == "Metal1" else 0.0
-        fill_passes(layout, top, die, name, inputs, f"(inner & _tile) - ({blocked})", passes, origin_y, space, threads)
+        fill_passes(layout, top, die, name, inputs, f"(inner & _tile) - ({blocked})", passes, origin_y, space, threads,
+                    number if name in CARVED else None)
 
     # Activ and GatPoly fill, off every cell and 5 um inside the seal ring
     # (Seal.b)
