@@ -38,7 +38,7 @@ d195b88 (see runs/route_r2.rst).
 | Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | eight SRAMs 1.04 to 1.17 ns, bank 0 and the line buffer 0.976 and 0.982 ns; two roots with 32 and 16 sinks | r2, `cts_clock.txt`, sign-off |
 | Routing | no marker, no overflow | 0 router markers, 0 overflow, 11.44 m of wire | r2 |
 | Antennas | none | 11 nets | r2, sign-off |
-| Static IR drop | 3% per rail | see Status | r2, sign-off |
+| Static IR drop | 3% per rail | VDD 0.97% (11.6 mV), VSS 0.80% (9.6 mV), typical corner, at the workload's activity, fed at the eight pad pairs; ir check PASS | r2, sign-off |
 | DRC, LVS | clean | see Status | r2, sign-off |
 | Per-bank table | positive slack on every bank | every path positive; worst bank 6 request +6.02 ns, longest bank 5 return 7,511 um at +2.30 ns (`runs/bank_table.rst`) | r2, `make check-layout` |
 | TopMetal2 spacing, pad list, scan flush | clean | PASS | r2, `make check-layout` |
