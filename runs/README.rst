@@ -108,6 +108,15 @@ Area is the standard-cell area.
      - 0 (TopMetal1 for signals)
      - 0 router markers
      - 
+   * - r2, supply pads fixed, repair at global route, antennas after routing
+     - ba7daa5 (to the tree), d195b88 (routing)
+     - GDS with seal ring and fill, whole sign-off (FAIL, 23 of 30 checks pass)
+     - -4.773 (sign-off, func, slow)
+     - -490.5 (510 endpoints)
+     - -0.336 (sign-off, func, fast)
+     - 0
+     - 0 router markers; 272 DRC markers (one fill rule)
+     - 1.862
 
 Records:
 
@@ -118,6 +127,7 @@ Records:
 - Clock tree: first trial on the full design (cts-1, cts-2)
 - Routing: first global route of the full design (r1)
 - Sign-off: first trial on a routed database (r1)
+- Routing and sign-off: r2, the first full pass
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

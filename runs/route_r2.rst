@@ -48,10 +48,25 @@ Sign-off
 
    * - Check
      - Result on r2
+   * - verdict
+     - SIGNOFF FAIL, 23 passed, 7 failed, 88 minutes with ``-j 12``
    * - passed
      - lock, design, size, bench, placement, structure, grid, coverage,
        crossings, equiv, parasitics, corners, constrained, sdc,
-       exceptions
+       exceptions, macros, routing, gatesim, power (105.5 mW), ir (VDD
+       0.97%, VSS 0.80%), mutants, lvs (26 of 26), goals
+   * - drc
+     - 272 markers of ``metal3_filler_Offgrid`` where the fill meets the
+       seal ring's slanted corner; the density rules pass. A second GDS
+       of the same database with the fill of commit d472529 gives the
+       same 272 markers
+   * - rtl
+     - 1,754 of 12,494 registers and 10 line buffer inputs only partly
+       matched to the RTL, around the raster lanes' sample registers that
+       synthesis merges and renames
+   * - record
+     - ``runs/signoff.csv`` has no row; the run was made without
+       ``--record``
    * - antenna
      - 11 nets, ratios up to 362 against 200
    * - electrical

@@ -39,7 +39,7 @@ d195b88 (see runs/route_r2.rst).
 | Routing | no marker, no overflow | 0 router markers, 0 overflow, 11.44 m of wire | r2 |
 | Antennas | none | 11 nets | r2, sign-off |
 | Static IR drop | 3% per rail | VDD 0.97% (11.6 mV), VSS 0.80% (9.6 mV), typical corner, at the workload's activity, fed at the eight pad pairs; ir check PASS | r2, sign-off |
-| DRC, LVS | clean | see Status | r2, sign-off |
+| DRC, LVS | clean | DRC: 272 markers of one rule (Metal3 fill off the 5 nm grid at the seal ring's slanted corner), 920 bond-pad markers not counted by the sign-off, extra rules left out; LVS: PASS, 26 of 26 | r2, sign-off |
 | Per-bank table | positive slack on every bank | every path positive; worst bank 6 request +6.02 ns, longest bank 5 return 7,511 um at +2.30 ns (`runs/bank_table.rst`) | r2, `make check-layout` |
 | TopMetal2 spacing, pad list, scan flush | clean | PASS | r2, `make check-layout` |
 | Four-state reset simulation | no control output unknown | PASS | `make check-reset` |
@@ -51,8 +51,24 @@ RTL is frozen at commit 662fb1c: no file under `rtl/` has changed since,
 and the runs above found nothing that calls for an RTL change. Coverage
 runs in CI from the freeze on.
 
-The design is not signed off. The whole sign-off ran on r2; its verdict
-and every failing check stand in `signoff/pending` with their figures.
+The design is not signed off. The whole sign-off on r2
+(`signoff run signoff/psc_chip.toml -D flow=build/r2 -j 12`, 88 minutes)
+gave SIGNOFF FAIL: 23 checks passed (among them grid, ir, routing, lvs,
+equiv, crossings, gatesim, power, sdc and constrained), and rtl, antenna,
+drc, slack, clocks, electrical and record failed. Each of these now stands
+in `signoff/pending` with its figure. Timing in detail:
+
+| Mode, corner | Setup WNS (ns) | Hold WNS (ns) |
+|---|---|---|
+| func, slow | -4.773 (TNS -490.5, 510 endpoints) | -0.146 |
+| func, typical | +1.657 | -0.255 |
+| func, fast | +3.097 | -0.336 |
+| shift, slow | +1.457 | -0.146 |
+| shift, typical | +5.422 | -0.255 |
+| shift, fast | +7.076 | -0.302 |
+
+Power at the workload 105.5 mW (clock 47.3 mW), clock latency up to
+4.10 ns, 0 router markers, 9.03 m of signal wire.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
@@ -79,6 +95,14 @@ Open:
   against 0.5 ns) and of the SPI registers in shift (1.65 ns against
   1.2 ns), and clock-pin slew at bank 5's controller
 - 11 antenna nets
+- DRC: Metal3 fill off the 5 nm grid where it meets the seal ring's slanted
+  corner (272 markers; the later fill of commit d472529 gives the same
+  markers on r2, and no density marker)
+- rtl: the sign-off matches 1,754 of 12,494 registers and 10 line buffer
+  inputs only partly to the RTL, around the raster lanes' sample registers
+  that synthesis merges and renames; the routed netlist is proved equal to
+  synthesis (equiv) and passes the bench (gatesim)
+- record: `runs/signoff.csv` has no row until a whole run with `--record`
 - the ECO stage (`make eco`), which splits the two clock roots, retaps the
   display registers' inverters, delays the clock muxes' test legs and
   repairs on extracted wires, has run only as a trial on r1, stopped in
