@@ -31,6 +31,12 @@ if {[info exists ::env(SYNTH_NETLIST)]} {
 }
 hierarchy -check -top psc_chip
 
+# Arrays to flip-flops before synth. Its own memory step widens arrays
+# that are written whole (b_sample, queue_data) into a few wide words, and
+# their flip-flops then lose the RTL's element names.
+yosys proc
+memory -nowiden
+
 # Generic synthesis with the units kept apart
 # Wide adders as Kogge-Stone prefix trees: Yosys's default carry chain
 # gave near-ripple 38-bit adders of about 7 ns here, the prefix tree 3.4 ns
