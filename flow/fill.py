@@ -43,6 +43,7 @@ METAL_PASSES = {
 CARVED = ("Metal2", "Metal3")
 CARVE_WIDTH = 1.0
 CARVE_PITCH = 5.42
+DRAWING_GRID = 0.005
 
 # Activ and GatPoly fill lie side by side, 0.8 um apart, and never cross, so
 # that they form no transistor. Their width is at most 5 um (AFil.a,
@@ -114,6 +115,7 @@ def carve(layout, top, die, region, name, layer, pitch, phase, space, threads):
     """Fills `region` with pieces of itself and returns their number."""
     half = round(CARVE_WIDTH / 2 / layout.dbu)
     gap = round(space / layout.dbu)
+    grid = round(DRAWING_GRID / layout.dbu)
     cuts = pya.Region()
     for number in range(math.ceil(max(die.width(), die.height()) / CARVE_PITCH) + 1):
         offset = number * CARVE_PITCH
@@ -124,8 +126,17 @@ def carve(layout, top, die, region, name, layer, pitch, phase, space, threads):
     # pieces are clipped back to it. That and an opening that leaves two
     # pieces touching at a corner give width or space errors, which the
     # checks below find. Such pieces are dropped.
+    #
+    # The free space follows the 45-degree rings of the pad-ring corner
+    # cells, and sizing puts those edges off the 5 nm drawing grid (rule
+    # 3.1). A piece with slanted edges therefore loses the box around each
+    # of them, widened to the grid, and is opened once more. What is left is
+    # Manhattan with every vertex on the grid.
     setup = (f"var room = (free & _tile) - cuts; "
-             f"var piece = ((free & _tile).sized(-{half}).sized({half}) - cuts).sized(-{half}).sized({half}) & room; ")
+             f"var opened = ((free & _tile).sized(-{half}).sized({half}) - cuts).sized(-{half}).sized({half}) & room; "
+             f"var slanted = opened.non_rectilinear; "
+             f"var diagonals = slanted.edges.with_angle(0, true).with_angle(90, true).extents({grid}).snapped({grid}, {grid}); "
+             f"var piece = opened.rectilinear + (slanted - diagonals).sized(-{half}).sized({half}); ")
     expression = f"piece.not_interacting(piece.width_check({2 * half}).polygons(1) + piece.space_check({gap}).polygons(1))"
     pieces, _ = tiled(layout, die, {"free": region, "cuts": cuts}, expression, pitch, phase, space, threads, setup)
     cell = layout.create_cell(name)
