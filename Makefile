@@ -40,7 +40,7 @@ ci:
 # the whole flow to GDS, then the sign-off command and the project's own
 # layout, reset and scan checks, each run whatever the others gave
 signoff: final
-	status=0; signoff run $(CONFIG) -D flow=$(FLOW_OUT) || status=1; \
+	status=0; signoff run $(CONFIG) -D flow=$(FLOW_OUT) --record || status=1; \
 	$(MAKE) check-layout check-layout-bad check-reset check-reset-bad || status=1; exit $$status
 
 clean:

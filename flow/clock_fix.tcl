@@ -240,3 +240,223 @@ proc test_leg_delay {} {
   unset_case_analysis [get_ports test_mode]
   return $inserted
 }
+
+# A clock buffer of the register tree: the tree builder's, or a split
+proc is_tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match clk_split_* $name]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The row point nearest (x, y) that holds the cell, in database units
+proc row_point_near {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cx [expr {max([$box xMin], min([$box xMax] - $width, round($x - $width / 2.0)))}]
+    set cost [expr {abs($cx + $width / 2.0 - $x) + abs([$box yMin] - $y)}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $cx [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Leaf buffers of the register tree far from their registers. In r2 the
+# leaves of bank 5's and bank 6's logic sat at the west end of the channel
+# between the two banks, or in the channel south of bank 4, up to 1.4 mm
+# from their registers: their nets reached 983 fF and 2.4 ns of slew. Each
+# such leaf moves to its registers' centre. Where its driver is then over
+# 600 um away, it is tapped on the nearest tree net that drives buffers,
+# has room for one more load and arrives within 0.4 ns before to 0.1 ns
+# after its present driver. The leaf's output moves to a new net, so that
+# no stale parasitics stay on it. Returns the leaves moved.
+proc relocate_far_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [loads_of $net]
+    if {![llength $loads]} {
+      continue
+    }
+    set leaf 1
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if {![$master isSequential] && ![string match sg13g2_inv_* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [center_of [$load getInst]] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    if {!$leaf} {
+      continue
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    lassign [center_of $inst] x y
+    if {abs($cx - $x) + abs($cy - $y) > $limit} {
+      lappend far [list $inst $cx $cy]
+    }
+  }
+  # Tap candidates: tree nets that drive other tree buffers
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drives_buffers 0
+    foreach load [loads_of $net] {
+      if {[is_tree_buffer [$load getInst]]} {
+        set drives_buffers 1
+      }
+    }
+    if {!$drives_buffers} {
+      continue
+    }
+    lassign [center_of $inst] x y
+    lappend taps [list $net [llength [loads_of $net]] $x $y \
+      [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+  }
+  set added {}
+  set moved 0
+  foreach entry $far {
+    lassign $entry inst cx cy
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    set arrival [get_property [get_pins $name/A] arrival_max_rise]
+    lassign [center_of $inst] ox oy
+    $inst setLocation {*}[row_point_near $inst $cx $cy]
+    set driver [[$input getNet] getFirstOutput]
+    set note ""
+    if {$driver ne "NULL"} {
+      lassign [center_of [$driver getInst]] dx dy
+      if {abs($dx - $cx) + abs($dy - $cy) > 600 * $dbu} {
+        set best {}
+        foreach window {0.4 0.8 1.6} {
+          foreach tap $taps {
+            lassign $tap net loads tx ty tap_arrival
+            set extra [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+            if {$loads + $extra >= 8 || $tap_arrival > $arrival + 0.1 || $tap_arrival < $arrival - $window} {
+              continue
+            }
+            set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+              set best [list $net $distance]
+            }
+          }
+          if {[llength $best]} {
+            break
+          }
+        }
+        if {[llength $best]} {
+          lassign $best net distance
+          $input disconnect
+          $input connect $net
+          dict incr added [$net getName]
+          set note [format ", tapped on %s %.0f um away" [$net getName] [expr {$distance / $dbu}]]
+        }
+      }
+    }
+    # The output onto a new net
+    set old [output_net $inst]
+    set new [odb::dbNet_create $block [$old getName]_eco]
+    $new setSigType CLOCK
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    odb::dbNet_destroy $old
+    puts [format "clock leaf %s moved %.0f um to its registers%s" $name \
+      [expr {(abs($cx - $ox) + abs($cy - $oy)) / $dbu}] $note]
+    incr moved
+  }
+  return $moved
+}
+
+# Tree buffers left without loads, and then their drivers, are removed
+proc remove_idle_tree_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_tree_buffer $inst]} {
+        continue
+      }
+      set net [output_net $inst]
+      if {$net ne "NULL" && [llength [loads_of $net]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# The longest distance from a clock tree cell to one of its loads, in um
+proc longest_clock_net {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set longest {0 none}
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [center_of $inst] x y
+    foreach load [loads_of $net] {
+      lassign [center_of [$load getInst]] lx ly
+      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+      if {$distance > [lindex $longest 0]} {
+        set longest [list $distance [$net getName]]
+      }
+    }
+  }
+  return $longest
+}

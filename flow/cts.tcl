@@ -65,6 +65,9 @@ foreach blockage [$block getBlockages] {
 # 1.5 mm sideways and added 3 ns to one branch. Each such buffer is put on
 # the row point nearest the path from its driver to its farthest load,
 # walking down from the root so that each sees its driver's new place.
+# The farthest load counts twice: with equal weights every point on that
+# path cost the same, and in r2 the leaves of bank 5's and bank 6's logic
+# landed next to their drivers, up to 1.4 mm from their registers.
 set row_spans {}
 set row_boxes {}
 foreach row [$block getRows] {
@@ -118,7 +121,7 @@ proc row_point {inst driver loads} {
       foreach load $loads {
         set far [expr {max($far, abs([lindex $load 0] - $cx) + abs([lindex $load 1] - $cy))}]
       }
-      set cost [expr {$cost + $far}]
+      set cost [expr {$cost + 2 * $far}]
       if {[llength $driver]} {
         set cost [expr {$cost + abs([lindex $driver 0] - $cx) + abs([lindex $driver 1] - $cy)}]
       }

@@ -60,11 +60,13 @@ $(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl $(FLOW_C
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route_global.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route.log; exit 1; }
 
-# eco.tcl repairs on the routed database and writes final.* again. It is
-# not yet in the chain to the GDS: its first trial was stopped in routing.
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/route.odb flow/eco.tcl flow/clock_fix.tcl $(FLOW_COMMON)
-	$(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco.log; exit 1; }
+# The ECO repairs on the routed database and writes final.* again
+$(FLOW_OUT)/eco_placed.odb: $(FLOW_OUT)/route.odb flow/eco_place.tcl flow/clock_fix.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/eco_place.tcl > $(FLOW_LOGS)/eco_place.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_place.log; exit 1; }
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/route.odb flow/gds.py flow/fill.py
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_LOGS)/eco_route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_route.log; exit 1; }
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/eco.odb flow/gds.py flow/fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
 	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }

@@ -1,0 +1,109 @@
+# ECO on the routed database, second part: routing again, antennas and
+# fill cells
+set out $::env(FLOW_OUT)
+set reports $out/reports
+read_db $out/eco_placed.odb
+source flow/setup.tcl
+# The ECO runs alone; pinned, like every stage, so that it repeats exactly
+set_thread_count 12
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+define_process_corner -ext_model_index 0 X
+
+proc summary {file} {
+  # The STA's own figures are in seconds
+  set out [open $file w]
+  puts $out "worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+  puts $out "setup TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+  puts $out "worst hold slack [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+  close $out
+  puts "[file tail $file]: [string map {\n ", "} [string trim [exec cat $file]]]"
+}
+
+# Nets that break an antenna rule, from the check's report; a report that
+# is missing stops the stage
+proc antenna_nets {file} {
+  check_antennas -report_file $file
+  set report [open $file]
+  set count [regexp -all -line {^Net:} [read $report]]
+  close $report
+  return $count
+}
+
+# Every signal net is routed afresh. Routing only the touched nets round
+# the wires of the others failed on r2 twice: the detailed router stopped
+# on its own off-track jogs at SRAM and pad pins when it read them back
+# (DRT-1010, non-orthogonal wire), and with those nets cleared too it
+# counted 390,000 markers a fifth of the way through its first pass. The
+# incremental global router had spent over 40 minutes in maze routing
+# before that. A whole route takes about 80 minutes.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Global route as in the first one. Antennas are left to the rounds after
+# detailed routing: repair_antennas on these guides crashed in its diode
+# placement (signal 11 in RepairAntennas::setDiodeLoc) after putting in
+# 438 jumpers.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+pin_access
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
+check_placement -verbose
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+estimate_parasitics -global_routing
+summary $reports/eco_route_global.txt
+
+# Route, then antennas until the check is clean or two rounds have run
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $out/eco_routed.odb
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [antenna_nets $reports/eco_antennas_$round.txt]
+  puts "ECO: antenna round $round, $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
+puts "ECO: [antenna_nets $reports/eco_antennas.txt] nets break an antenna rule after routing"
+global_connect
+check_placement -verbose
+
+# Databases, DEF and netlist, written before extraction
+write_db $out/eco.odb
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
+
+# Timing after the ECO, on extracted wires in both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+summary $reports/eco_summary.txt
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set drc [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+set file [open $reports/eco_summary.txt a]
+puts $file "router markers $markers"
+close $file
+report_design_area >> $reports/eco_summary.txt
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_setup.txt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
