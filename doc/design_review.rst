@@ -105,7 +105,9 @@ runs pass at commit 9d3a453.
        buffer 0.976 and 0.982 ns; the sign-off's hold at SRAM inputs
        passes except three inputs of bank 7 at the fast corner (-0.09 ns,
        open); the per-bank table (``runs/bank_table.rst``) is positive on
-       every path
+       every path. After the ECO on r2, hold at bank 2's ``A_DIN[50]``
+       reads -0.207 ns at slow (open); the advance was not measured
+       there
    * - DR-10
      - After ``rst_n`` the banks hold power-up data that never resolves in
        four-state simulation; spokes before the table load use random
@@ -129,7 +131,9 @@ runs pass at commit 9d3a453.
        worst paths that the report lists are inside the core tree (into
        bank 5's controller and the ``xbar``) and at bank 7's SRAM inputs,
        none at a hop between trees; the rest are open with the other
-       hold misses
+       hold misses. After the ECO on r2 the worst shift hold is -0.199 ns
+       at fast, at a scan input inside bank 4's controller within one
+       clock tree, again not at a hop between trees
    * - R2-1
      - A rasterizer reset in mid-line either waits for pipelines that
        scan-out keeps refilling, or clears a scan-out read or a decay

@@ -64,46 +64,6 @@ global_connect
 estimate_parasitics -global_routing
 summary $reports/eco_route_global.txt
 
-# Route, then antennas until the check is clean or two rounds have run
+# Route; eco_final.tcl repairs the antennas
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $out/eco_routed.odb
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [antenna_nets $reports/eco_antennas_$round.txt]
-  puts "ECO: antenna round $round, $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-}
-puts "ECO: [antenna_nets $reports/eco_antennas.txt] nets break an antenna rule after routing"
-global_connect
-check_placement -verbose
-
-# Databases, DEF and netlist, written before extraction
-write_db $out/eco.odb
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
-
-# Timing after the ECO, on extracted wires in both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
-summary $reports/eco_summary.txt
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
-set file [open $reports/eco_summary.txt a]
-puts $file "router markers $markers"
-close $file
-report_design_area >> $reports/eco_summary.txt
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_setup.txt
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt

@@ -64,8 +64,11 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route_global.odb flow/route.tcl $(FLOW_COMMON
 $(FLOW_OUT)/eco_placed.odb: $(FLOW_OUT)/route.odb flow/eco_place.tcl flow/clock_fix.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/eco_place.tcl > $(FLOW_LOGS)/eco_place.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_place.log; exit 1; }
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/eco_routed.odb: $(FLOW_OUT)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_LOGS)/eco_route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_route.log; exit 1; }
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_routed.odb flow/eco_final.tcl $(FLOW_COMMON)
+	$(OPENROAD) -no_init -exit flow/eco_final.tcl > $(FLOW_LOGS)/eco_final.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_final.log; exit 1; }
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/eco.odb flow/gds.py flow/fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \

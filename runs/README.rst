@@ -118,6 +118,16 @@ Area is the standard-cell area.
      - 0 router markers; 272 DRC markers (one fill rule)
      - 1.862
 
+   * - r2 ECO: clock leaves moved, hold cells out, repair on estimated wires, routed again
+     - the ECO scripts as committed with this row, on r2's routed database
+     - detailed route, no antenna round (repair_antennas crashed); no GDS; sign-off timing and antenna groups only
+     - -5.763 (flow's extraction, both corners)
+     - -185.0
+     - -1.374 (flow's view, both corners in one session)
+     - 0 at global route
+     - 0 router markers
+     - 
+
 Records:
 
 - Synthesis: ABC script and the size limit (synth-1; the choice of two lanes)
@@ -128,6 +138,8 @@ Records:
 - Routing: first global route of the full design (r1)
 - Sign-off: first trial on a routed database (r1)
 - Routing and sign-off: r2, the first full pass
+- ECO on r2: far clock leaves, hold cells and a second route
+- Synthesis: array registers keep their RTL names
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -106,10 +106,12 @@ through the four chains all pass.
 Next
 ----
 
-The ECO stage (``flow/eco.tcl`` with ``flow/clock_fix.tcl``) has run on
+The ECO stage (then ``flow/eco.tcl`` with ``flow/clock_fix.tcl``, since
+split into ``eco_place.tcl`` and ``eco_route.tcl``; see the record of
+the ECO on r2) had run on
 r1 up to its detailed routing, where the trial was stopped to free the
 machine: it split the two clock roots, retapped the eleven display
 register inverters, and put one and three delay cells on the video and
-SPI mux legs. It has not run on r2. The hold buffers on setup-critical
+SPI mux legs. It had not run on r2 then. The hold buffers on setup-critical
 wires need removing or moving, and the pocket between banks 5 and 6 is
 the floorplan change behind the clock slew on bank 5's controller.
