@@ -182,7 +182,8 @@ Next
 - Buffer the driver of each removed hold cell before the repair, or
   repair once more on the extracted wires of this result.
 - Find why ``repair_antennas`` crashes on this database. It did not on
-  r2's.
+  r2's. On the routed ECO database ``-diode_only`` crashes the same way,
+  and ``-jumper_only`` finds the 384 nets and changes none.
 - The lasting fix is upstream: with ``cts.tcl`` putting the leaves on
   their registers' side, hold repair has no late leaves to answer, and
   the ECO should then have little left to do. That needs a run from the
