@@ -26,7 +26,10 @@ Figures are from the runs named; `runs/README.rst` has the run table and a
 record of each run that decided something. r2 is the first full pass:
 floorplan to GDS, the whole sign-off and the project's own layout checks.
 It ran its placement and clock tree at commit ba7daa5 and its routing at
-d195b88 (see runs/route_r2.rst).
+d195b88 (see runs/route_r2.rst). The ECO on r2 ran `eco_place.tcl` and
+the routing of commit 3a1798d, then `eco_final.tcl` of 05869b2 with
+`ECO_ANTENNA_ROUNDS=0` (see runs/eco_r2.rst); its figures come from the
+sign-off's timing and antenna groups on that result.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
