@@ -35,8 +35,9 @@ proc antenna_nets {file} {
 
 # Antenna rounds, two unless ECO_ANTENNA_ROUNDS says otherwise. On the ECO
 # of r2, repair_antennas crashed (signal 11 in RepairAntennas::setDiodeLoc)
-# both on the new guides and after detailed routing; that run was
-# finished with ECO_ANTENNA_ROUNDS=0.
+# and that run was finished with ECO_ANTENNA_ROUNDS=0. The cause was a
+# diode name already in use (see eco_place.tcl); with the diodes renamed,
+# one round on that database put in 640 diodes and returned.
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set violations [antenna_nets $reports/eco_antennas_$round.txt]

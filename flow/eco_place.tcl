@@ -86,6 +86,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $diodes antenna diodes removed from clock nets"
+# The antenna repair names its diodes ANTENNA_1, ANTENNA_2 and so on from
+# the first free number, and does not check the names after it: with gaps
+# left by the removal above, its next diode took a name already in use,
+# got no instance, and the repair crashed (signal 11 in setDiodeLoc) on r2's
+# ECO. The diodes that stay are renamed out of that series.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    $inst rename ANTENNA_kept_$number
+    incr renamed
+  }
+}
+puts "ECO: $renamed antenna diodes renamed"
 
 puts "ECO: longest clock net before: [longest_clock_net]"
 puts "ECO: [relocate_far_leaves 150] clock leaves moved to their registers"

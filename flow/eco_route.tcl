@@ -48,16 +48,22 @@ foreach net [$block getNets] {
 }
 
 # Global route as in the first one. Antennas are left to the rounds after
-# detailed routing: repair_antennas on these guides crashed in its diode
-# placement (signal 11 in RepairAntennas::setDiodeLoc) after putting in
-# 438 jumpers.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# detailed routing (eco_final.tcl).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.1
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
+estimate_parasitics -global_routing
+summary $reports/eco_route_global_first.txt
+
+# Repair on the router's wires, as after the first global route. On r2's
+# ECO the repair on estimated wires alone left an o21ai_1 driving a wire
+# that the router took round bank 5 (5.45 ns, -7.25 ns of setup).
+source flow/repair_guides.tcl
+repair_on_guides $reports eco 0.05 0.05
 check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

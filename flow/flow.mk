@@ -53,7 +53,7 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/place_global.odb flow/scan.py $(FLOW_COMMON)
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place.odb flow/cts.tcl flow/clock_fix.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/cts.log; exit 1; }
 
-$(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/route_global.odb: $(FLOW_OUT)/cts.odb flow/route_global.tcl flow/repair_guides.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/route_global.tcl > $(FLOW_LOGS)/route_global.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/route_global.log; exit 1; }
 
 # route.tcl also writes final.odb, final.def, final.v and final.spef
@@ -64,7 +64,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route_global.odb flow/route.tcl $(FLOW_COMMON
 $(FLOW_OUT)/eco_placed.odb: $(FLOW_OUT)/route.odb flow/eco_place.tcl flow/clock_fix.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/eco_place.tcl > $(FLOW_LOGS)/eco_place.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_place.log; exit 1; }
 
-$(FLOW_OUT)/eco_routed.odb: $(FLOW_OUT)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/eco_routed.odb: $(FLOW_OUT)/eco_placed.odb flow/eco_route.tcl flow/repair_guides.tcl $(FLOW_COMMON)
 	$(OPENROAD) -no_init -exit flow/eco_route.tcl > $(FLOW_LOGS)/eco_route.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco_route.log; exit 1; }
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_routed.odb flow/eco_final.tcl $(FLOW_COMMON)

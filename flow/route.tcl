@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# Detailed routing is the longest stage: pinned at 12 threads
+set_thread_count 12
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
