@@ -173,6 +173,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Leaves far from their registers. Even with the farthest load counted
+# twice above, 134 leaves of the registers in the channel between banks 5
+# and 6 stood 600 to 780 um west of them, next to their drivers, on the
+# first run of this stage (r3). They are moved to their registers here,
+# and retapped where their driver is then far (flow/clock_fix.tcl), before
+# the SRAM advance is set on the tree.
+source flow/clock_fix.tcl
+puts "longest clock net before the leaf move: [longest_clock_net]"
+puts "clock leaves moved to their registers: [relocate_far_leaves 150]"
+puts "idle clock buffers removed: [remove_idle_tree_buffers]"
+detailed_placement -max_displacement {1500 300}
+puts "longest clock net after the leaf move: [longest_clock_net]"
+estimate_parasitics -placement
+
 # Registers that drive or capture an SRAM port, through buffers
 proc sram_registers {sram port} {
   set registers {}
@@ -493,7 +507,6 @@ optimize_mirroring
 # repair round for the paths that they moved
 estimate_parasitics -placement
 retrim
-source flow/clock_fix.tcl
 split_clock_fanout
 port_register_skew
 test_leg_delay
