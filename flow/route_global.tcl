@@ -12,14 +12,17 @@ source $platform/setRC.tcl
 # vertical routes across them; without it about 36,000 gcells overflowed
 # over bank 5 and the notch. Metal2 and Metal3 hold the cells' pin access,
 # so the global router is kept below their capacity there, which shortens
-# detailed routing. r2 ran with 0.5, 0.35 and 0.1 and used 31% and 28% of
-# Metal2 and Metal3 at 0 overflow, and its detailed route took about 105
-# minutes; the higher adjustments here leave those layers freer.
+# detailed routing. r2 ran with 0.5 on Metal2, 0.35 on Metal3 and 0.1
+# above, and used 31% and 28% of Metal2 and Metal3 at 0 overflow. A first
+# try on r3 with 0.65, 0.5 and 0.15 overflowed 867 gcell edges on the
+# horizontal layers (Metal3 662, Metal5 199) in the channels between the
+# banks, after 31 minutes and 13.1 m of wire (r2: 11.4 m). Metal2, which
+# runs vertically and stayed at 35%, keeps 0.65; the rest are r2's.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.1
 
 # Global route
