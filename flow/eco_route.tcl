@@ -49,7 +49,7 @@ foreach net [$block getNets] {
 
 # Global route as in the first one. Antennas are left to the rounds after
 # detailed routing (eco_final.tcl).
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1

@@ -16,10 +16,13 @@ source $platform/setRC.tcl
 # above, and used 31% and 28% of Metal2 and Metal3 at 0 overflow. A first
 # try on r3 with 0.65, 0.5 and 0.15 overflowed 867 gcell edges on the
 # horizontal layers (Metal3 662, Metal5 199) in the channels between the
-# banks, after 31 minutes and 13.1 m of wire (r2: 11.4 m). Metal2, which
-# runs vertically and stayed at 35%, keeps 0.65; the rest are r2's.
+# banks, after 31 minutes and 13.1 m of wire (r2: 11.4 m). A second try
+# with 0.65 on Metal2 alone still overflowed 33 edges on Metal3 and Metal5
+# after 24 minutes and 12.5 m: with less Metal2 the router changes layer
+# more often. So r2's adjustments stand (first route 7.5 minutes, 11.6 m,
+# no overflow on r2).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
