@@ -63,8 +63,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Timing after the ECO, on extracted wires in both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+# Capacitance times 1.12 at the slow corner and 0.88 at the fast one, as
+# the sign-off reads them (see route.tcl)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/final_max.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/final_min.spef
+read_spef -corner slow $out/final_max.spef
+read_spef -corner fast $out/final_min.spef
 summary $reports/eco_summary.txt
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {

@@ -29,11 +29,18 @@ proc summary {file} {
   puts "[file tail $file]: [string map {\n ", "} [string trim [exec cat $file]]]"
 }
 
-# Extracted wires, read into both corners as the sign-off reads them
+# Extracted wires, read into each corner as the sign-off reads them: its
+# slow corner takes the extraction's capacitance times 1.12 and its fast
+# corner times 0.88. On r3 the flow read -4.145 ns on nominal wires where
+# the sign-off read -5.610 ns.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco_before.spef
-read_spef -corner slow $out/eco_before.spef
-read_spef -corner fast $out/eco_before.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/eco_before_max.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/eco_before_min.spef
+read_spef -corner slow $out/eco_before_max.spef
+read_spef -corner fast $out/eco_before_min.spef
 summary $reports/eco_before.txt
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_before_setup.txt
 report_checks -path_delay min -corner slow -format full_clock_expanded -digits 3 > $reports/eco_before_hold_slow.txt
@@ -145,11 +152,13 @@ foreach name $hold_cells {
 # Port budgets follow the mean register arrival: read the SDC again
 read_sdc $::env(FLOW_SDC)
 
-# The repair runs on estimated wires. With the extracted ones loaded, every
-# net that the repair made had none, and repair_design left a sg13g2_buf_1
-# on a wire of several hundred um that then read 6.4 ns at global route.
-estimate_parasitics -placement
-summary $reports/eco_estimated.txt
+# The repair runs on the extracted wires, so that it sees the wires the
+# router made. A net that the repair makes has no parasitics until it is
+# routed (EST-0027): on r2 the repair then left a sg13g2_buf_1 on a wire of
+# several hundred um. The repair on estimated wires that replaced it there
+# missed the long wires of the routed chip (r2's ECO: -7.252 ns). The
+# repair on the router's wires in eco_route.tcl now catches new nets of
+# that kind before detailed routing.
 
 # Repair. Slew and capacitance first, then setup and hold. The margins
 # cover nets whose wires the repair changes, which it estimates.

@@ -40,8 +40,16 @@ write_spef $out/final.spef
 # r2's report here read +0.186 ns where the sign-off read -4.77 ns. The
 # in-session extraction may annotate one corner only, so the SPEF is read
 # into both corners explicitly, as the per-bank table does.
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+# The sign-off's slow corner takes the extraction's capacitance times
+# 1.12 and its fast corner times 0.88. Read so, r3's routed database gave
+# -5.610 ns of setup (TNS -380.1 ns), 1,254 slew and 483 capacitance
+# misses, where the sign-off gave -5.610 ns (TNS -376), 1,236 and 461.
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/final_max.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/final_min.spef
+read_spef -corner slow $out/final_max.spef
+read_spef -corner fast $out/final_min.spef
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set drc [open $reports/route_drc.rpt]
