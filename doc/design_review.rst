@@ -107,7 +107,10 @@ runs pass at commit 9d3a453.
        open); the per-bank table (``runs/bank_table.rst``) is positive on
        every path. After the ECO on r2, hold at bank 2's ``A_DIN[50]``
        reads -0.207 ns at slow (open); the advance was not measured
-       there
+       there. r3: advance 1.05 to 1.20 ns at nine SRAMs and 1.22 ns at
+       bank 2 (21 ps over the window, open) after the tree stage
+       (placement estimates); the sign-off's hold passes at every SRAM
+       input at every corner
    * - DR-10
      - After ``rst_n`` the banks hold power-up data that never resolves in
        four-state simulation; spokes before the table load use random
@@ -133,7 +136,10 @@ runs pass at commit 9d3a453.
        none at a hop between trees; the rest are open with the other
        hold misses. After the ECO on r2 the worst shift hold is -0.199 ns
        at fast, at a scan input inside bank 4's controller within one
-       clock tree, again not at a hop between trees
+       clock tree, again not at a hop between trees. r3: shift hold fails
+       on 7 to 42 endpoints per corner (worst -0.498 ns at fast), all
+       within the core tree, most in the channel between banks 5 and 6;
+       none is at a hop between trees (open with the other hold misses)
    * - R2-1
      - A rasterizer reset in mid-line either waits for pipelines that
        scan-out keeps refilling, or clears a scan-out read or a decay

@@ -127,6 +127,15 @@ Area is the standard-cell area.
      - 0 at global route
      - 0 router markers
      - 
+   * - r3: per-element synthesis, far leaves moved in the tree stage, repair on the router's wires
+     - f63e576 (the sign-off at 763a63c, with ``--record``)
+     - detailed route, GDS from ``final.def``; whole sign-off; no ECO
+     - -5.610 (sign-off); -4.145 (flow's nominal extraction)
+     - -376 (sign-off)
+     - -0.498 (sign-off, fast)
+     - 2 at the first global route, 0 after repair
+     - 0 router markers
+     - 
 
 Records:
 
@@ -140,6 +149,7 @@ Records:
 - Routing and sign-off: r2, the first full pass
 - ECO on r2: far clock leaves, hold cells and a second route
 - Synthesis: array registers keep their RTL names
+- r3: the first layout from the per-element synthesis
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

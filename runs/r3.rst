@@ -94,3 +94,143 @@ the fast corner: its leaf ``clkbuf_leaf_851`` added 1.863 ns behind the
 1,330 um net from ``clkbuf_8_255_0``. On placement estimates the same
 endpoints pass hold (clk_core worst +0.010 ns), so that figure comes from
 the router's path for the clock net.
+
+Detailed routing
+----------------
+
+``flow/route.tcl`` at 12 threads: the first detailed route took 53.5
+minutes to 0 markers (r2: about 74 at 8 threads). The antenna check then
+found 144 nets; ``repair_antennas`` put in 210 diodes, and the second
+detailed route took 22 minutes to 0 markers. The check after it reads 0
+nets. Wire 9.31 m, 883,460 vias. The GDS was then written from
+``final.def`` with ``flow/gds.py`` (3 minutes); the ECO stage did not run
+on r3.
+
+Extracted timing in the flow and in the sign-off
+------------------------------------------------
+
+``route.tcl`` read the extraction at nominal into both corners and gave
+-4.145 ns of setup, where the sign-off gave -5.610 ns. The sign-off's
+slow corner takes the extraction's capacitance times 1.12 and its fast
+corner times 0.88. Read that way (``adjust_rc -cc_factor 1.12
+-gndc_factor 1.12`` and 0.88, in a separate session on r3's final
+database) the flow gives the sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, slow corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Slew misses
+     - Capacitance misses
+   * - flow, nominal extraction
+     - -4.145
+     - -130.8
+     - 743
+     - 317
+   * - flow, capacitance x1.12 and x0.88
+     - -5.610
+     - -380.1
+     - 1,254
+     - 483
+   * - sign-off
+     - -5.610
+     - -376 (485 endpoints)
+     - 1,236
+     - 461
+
+``route.tcl``, ``eco_place.tcl`` and ``eco_final.tcl`` now read their
+extraction this way (commit c16300d), and the ECO repairs on it rather
+than on estimated wires.
+
+A trial of that repair, in a separate session on r3's final database
+with the nominal extraction loaded: ``repair_design -slew_margin 10
+-cap_margin 10`` inserted 423 buffers in 645 nets and resized 113 cells
+(slew misses 743 to 197, capacitance 317 to 181), and ``repair_timing
+-setup`` then resized 151 cells to +0.101 ns. Nets that the repair
+makes have no parasitics until they are routed, so these figures are
+optimistic; the ECO's reroute and its repair on the router's wires
+(``flow/repair_guides.tcl``) follow. That chain has not run yet.
+
+Worst paths at the sign-off
+---------------------------
+
+Setup, func, slow (-5.610 ns): ``u_scanout.so_bank[0]`` to
+``u_scanout.so_valid`` through the hub's ``so_ready`` logic. A
+``sg13g2_nor2_1`` drives 171 fF at 2.63 ns of slew (4.91 ns) and a
+``sg13g2_o21ai_1`` 44 fF behind a 1,070 fF buffer net (4.00 ns): small
+gates left on wires that the router made longer than the global route
+foresaw, the kind that the repair on extracted wires takes.
+
+Hold, every corner (-0.47 to -0.51 ns): scan hops inside the pocket
+between banks 5 and 6, for instance ``u_xbar.req_data[377]`` to
+``u_bank_ctrl[5].write_data[58]/SCD``. Both registers hang on level-8
+buffers at (1,938, 1,317) um, south of banks 4 and 5; the capture
+buffer's net to its leaves carries 672 fF against 312 fF on the launch
+side, and the capture clock comes 0.9 ns later at the fast corner. These
+hops have no logic, so delay cells at the scan inputs cost no setup.
+
+Removal (-0.30 to -0.44 ns): ``spi_cs_n`` to the SPI frame registers'
+``RESET_B``, as on r2's ECO; the ECO's delay cell at such pins has not
+run on r3.
+
+First part of the ECO on r3
+---------------------------
+
+``flow/eco_place.tcl`` of commit c16300d ran on a copy of r3's routed
+database (``build/r3e``, 12 threads, 14 minutes). On the extraction read
+as the sign-off reads it, it began at -5.610 ns (TNS -380.1 ns), as the
+sign-off did. It found no far leaf, removed 188 hold delay cells on paths
+under 0.1 ns of setup slack, and then repaired with the extraction
+loaded: ``repair_design`` inserted 403 buffers in 808 nets and resized
+203 cells, ``repair_timing`` resized 121 cells and stopped at -0.580 ns
+(TNS -2.96 ns), and hold repair inserted 238 delay cells. Those figures
+leave out the wires of the nets that the repair made. The reroute
+(``eco_route.tcl``), the antenna rounds and the sign-off of the result
+did not run in this session.
+
+Function checks
+---------------
+
+The sign-off's function checks on r3 pass, with the bench of commit
+cc93ee6 on the RTL of 662fb1c. The mutant check passes its bars with
+these survivors, which no bench check catches yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What a bench run sees
+   * - 19
+     - video-side reset synchronizer bypassed (``test_mode`` taken as 1)
+     - nothing found: the registers under that reset cannot change in
+       the two ``vid_clk`` edges after ``rst_n`` rises
+   * - 20
+     - enable of the threshold register's clock gate inverted
+     - the threshold copy follows a write about two ``vid_clk`` cycles
+       sooner; the interface document gives no latency for a threshold
+       write to reach the samples
+   * - 25
+     - ``sample_window`` requests a lane's samples even when not needed
+     - fans at most one cycle longer
+   * - 27
+     - ``xbar`` bank-queue demand count wrong for bank 6, lane 1
+     - matters only when a bank queue fills
+   * - 103
+     - ``xbar`` stall on a full bank-7 queue never raised
+     - matters only when a bank queue fills
+   * - 106
+     - ``sample_window`` group step inverted on advance
+     - not examined yet
+   * - 108
+     - ``sample_window.half_free`` never reset
+     - not examined yet
+
+A self-checking frame test that compares every pixel with the pixel rule
+of the interface document was written for 25, 27 and 103. It passes on
+the RTL and on all three mutants: its fans never fill a bank queue past
+one entry. It is not in the bench yet. In the existing tests only
+``test=display`` fills a queue (three entries); the next step is a
+stimulus that holds the queues full.
