@@ -85,7 +85,7 @@ runs pass at commit 9d3a453.
      - floorplan check (``scripts/check_floorplan.py``) passes at global
        placement in CI; run r2 routed it with no overflow and no router
        marker, and ``make check-layout`` passes on it (utilization, pad
-       list and pin map)
+       list and pin map); so does r3
    * - DR-8
      - The smallest L for the first layout left 2.6 mm2 for about
        0.77 mm2 of cells, 29% against 53%.
@@ -94,7 +94,7 @@ runs pass at commit 9d3a453.
        in the channels; box sized from the synthesis.
      - starting utilization 54.4% against 53%; the 60.48 um step of the
        box moves it by 5 to 6 points, and the nearest step was taken.
-       Routed (r2), cells take 67.7% of the same area
+       Routed (r2 and r3), cells take 67.7% of the same area
    * - DR-9
      - SRAM data hold of 0.9 to 1.1 ns against a clock only 0.3 ns early
        gives about -0.4 ns on 1,400 inputs; negative setup was read as

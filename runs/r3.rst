@@ -234,3 +234,24 @@ the RTL and on all three mutants: its fans never fill a bank queue past
 one entry. It is not in the bench yet. In the existing tests only
 ``test=display`` fills a queue (three entries); the next step is a
 stimulus that holds the queues full.
+
+Sign-off
+--------
+
+``signoff run signoff/psc_chip.toml -D flow=build/r3 --record -j 12`` at
+commit 763a63c took 82 minutes and wrote r3's figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL psc_chip (not signed off): 24 passed; failed: rtl, drc, record;
+   open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The rtl, drc and record checks passed every item of their own and failed
+only on their rows in ``signoff/pending``, which no longer named a miss;
+the rows are removed. Compared with r2, the clocks check now passes
+without an ECO, and so do rtl (every register and macro input matched to
+the RTL) and drc (no off-grid fill). LVS passes 26 of 26, IR drop is
+0.86% on VDD and 0.76% on VSS, and power at the workload is 101.9 mW.
+``make check-layout`` on r3's files passes all five checks (utilization
+67.7% of the free core, the per-bank table positive on every path).

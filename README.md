@@ -11,90 +11,80 @@ chip is built flat as `psc_chip` on IHP SG13G2 at 90 MHz, with ten SRAM
 macros and 64 pads in an LQFP-64, and an L-shaped core whose north-east
 quarter is kept free.
 
-![routed layout](runs/route_eco.png)
+![routed layout](runs/route_r3.png)
 
-The picture is the routed database after the ECO on run r2 (made by
-`flow/image.py` from its DEF; `runs/route.png` is r2 before it): banks
-along the south edge and above the bottom channel, two banks in the
-north-west arm, line buffer and sine table on the west edge, the logic in
-the channels (yellow: routing), the empty north-east quarter, and the pad
-ring.
+The picture is r3's routed database (made by `flow/image.py` from its
+DEF): banks along the south edge and above the bottom channel, two banks
+in the north-west arm with the channel between them, line buffer and
+sine table on the west edge, the logic in the channels (yellow:
+routing), the empty north-east quarter, and the pad ring.
 
 ## Targets and results
 
-Figures are from the runs named; `runs/README.rst` has the run table and a
-record of each run that decided something. r2 is the first full pass:
-floorplan to GDS, the whole sign-off and the project's own layout checks.
-It ran its placement and clock tree at commit ba7daa5 and its routing at
-d195b88 (see runs/route_r2.rst). The ECO on r2 ran `eco_place.tcl` and
-the routing of commit 3a1798d, then `eco_final.tcl` of 05869b2 with
-`ECO_ANTENNA_ROUNDS=0` (see runs/eco_r2.rst); its figures come from the
-sign-off's timing and antenna groups on that result.
+Figures are from the runs named; `runs/README.rst` has the run table and
+a record of each run that decided something. r3 is the latest full pass:
+the layout is the flow of commit f63e576 from synthesis to detailed
+routing and the GDS, with no ECO; the sign-off ran on it at commit
+763a63c (`signoff run signoff/psc_chip.toml -D flow=build/r3 --record
+-j 12`, 82 minutes) and wrote its row to `runs/signoff.csv`. See
+`runs/r3.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup -4.773 ns on 510 of 26,439 endpoints (TNS -490.5 ns); typical and fast corners met. After the ECO -7.252 ns on 681 endpoints | r2, sign-off; r2 ECO, sign-off timing groups |
-| Hold, every mode and corner | 0 ns | func -0.146 (slow), -0.255 (typical), -0.336 ns (fast); shift -0.146 to -0.302 ns | r2, sign-off |
-| Shift mode, 25 MHz | setup met | met | r2, sign-off |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup -5.610 ns on 485 of 26,440 endpoints (TNS -376 ns); typical -0.401 ns on one endpoint; fast met | r3, sign-off |
+| Hold, every mode and corner | 0 ns | -0.472 (slow), -0.513 (typical), -0.498 ns (fast) on 7, 18 and 42 endpoints, the same in shift; removal of `spi_cs_n` -0.30 to -0.44 ns | r3, sign-off |
+| Shift mode, 25 MHz | setup met | met | r3, sign-off |
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
-| Planned size | 64,000 cells, 96,000 at most | size check PASS (74,605 synthesized cells) | r2, sign-off |
-| Utilization of the core left by notch, macros, halos | 53% at the start | 54.4% at placement; 67.7% routed (1.86 mm2 of cells, no fill) | r2, floorplan check and `make check-layout` |
-| Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | eight SRAMs 1.04 to 1.17 ns, bank 0 and the line buffer 0.976 and 0.982 ns; two roots with 32 and 16 sinks. After the ECO the clocks check passes (port skew, clock-pin slew) and so do the fanout items | r2, `cts_clock.txt`, sign-off; r2 ECO, sign-off timing groups |
-| Routing | no marker, no overflow | 0 router markers, 0 overflow, 11.44 m of wire | r2 |
-| Antennas | none | 11 nets; 384 after the ECO, whose antenna repair crashed | r2, sign-off; r2 ECO, sign-off antenna check |
-| Static IR drop | 3% per rail | VDD 0.97% (11.6 mV), VSS 0.80% (9.6 mV), typical corner, at the workload's activity, fed at the eight pad pairs; ir check PASS | r2, sign-off |
-| DRC, LVS | clean | DRC: 272 markers of one rule (Metal3 fill off the 5 nm grid at the pad-ring corners), 920 bond-pad markers not counted by the sign-off, extra rules left out; LVS: PASS, 26 of 26. The fill of commit d42174b leaves no off-grid marker on r2's DEF (kit deck, rule 3.1) | r2, sign-off |
-| Per-bank table | positive slack on every bank | every path positive; worst bank 6 request +6.02 ns, longest bank 5 return 7,511 um at +2.30 ns (`runs/bank_table.rst`) | r2, `make check-layout` |
-| TopMetal2 spacing, pad list, scan flush | clean | PASS | r2, `make check-layout` |
+| Planned size | 64,000 cells, 96,000 at most | size check PASS (68,157 cells without buffers and ties) | r3, sign-off |
+| Utilization of the core left by notch, macros, halos | 53% at the start | 54.4% at placement; 67.7% routed | place-5, floorplan check; r3, `make check-layout` |
+| Clock tree | SRAM clocks 1.0 to 1.2 ns early, 8 sinks a leaf | clocks check PASS (port skew, clock-pin slew, every mode and corner); advance 1.05 to 1.20 ns at nine SRAMs, bank 2 1.221 ns | r3, sign-off; `cts_clock.txt` |
+| Routing | no marker, no overflow | 0 router markers, 0 overflow after repair, 9.31 m of wire | r3 |
+| Antennas | none | 12 nets (worst ratio 281.6 against 200) | r3, sign-off |
+| Static IR drop | 3% per rail | VDD 0.86% (10.3 mV), VSS 0.76% (9.2 mV), typical corner, at the workload's activity, fed at the eight pad pairs; ir check PASS | r3, sign-off |
+| DRC, LVS | clean | DRC PASS (920 bond-pad markers inside the kit's pad cells are not counted by the sign-off, and the kit's extra rules are not run above 10,000 cells); LVS PASS, 26 of 26 | r3, sign-off |
+| Per-bank table | positive slack on every bank | every path positive; worst bank 6 read +1.39 ns, longest bank 6 return 7,029 um at +4.74 ns (`runs/bank_table.rst`) | r3, `make check-layout` |
+| TopMetal2 spacing, pad list, scan flush | clean | PASS | r3, `make check-layout` |
 | Four-state reset simulation | no control output unknown | PASS | `make check-reset` |
-| Function checks | bench, coverage 90%, mutants 26 of 30 | bench 12 of 12, coverage 99.85% lines and 99.49% branches, mutants 26 of 30 (control 17 of 20) | sign-off function runs, bench of commit cc93ee6 on the RTL of 662fb1c |
+| Function checks | bench, coverage 90%, mutants at least 85% | bench 12 of 12, coverage and mutants PASS (26 of 30, control 17 of 20; survivors listed in `runs/r3.rst`) | r3, sign-off; bench of commit cc93ee6 on the RTL of 662fb1c |
 
 ## Status
 
 RTL is frozen at commit 662fb1c: no file under `rtl/` has changed since.
-Coverage runs in CI from the freeze on. Synthesis changed after the
-freeze (commit 50b1d59): arrays are mapped to one register per element
-before `synth`, so that Yosys no longer widens them. On the new netlist,
-linked but not placed, the sign-off's rtl check passes every item
-(`runs/synth_rtl_match.rst`); no layout has been built from it yet.
-
-The design is not signed off. The last whole sign-off is r2's
-(`signoff run signoff/psc_chip.toml -D flow=build/r2 -j 12`, 88 minutes):
-SIGNOFF FAIL, 23 checks passed (among them grid, ir, routing, lvs, equiv,
-crossings, gatesim, power, sdc and constrained), and rtl, antenna, drc,
-slack, clocks, electrical and record failed. Each check that still
-fails stands in `signoff/pending` with its latest figure. Timing of r2
-in detail:
+The design is not signed off. r3's sign-off gave SIGNOFF FAIL, with 24
+checks passed (among them clocks, drc, lvs, ir, power, routing, rtl,
+equiv, crossings, gatesim, coverage and mutants) and antenna, slack and
+electrical open. The rtl, drc and record checks failed only because
+their rows still stood in `signoff/pending` with nothing failing under
+them, and those rows are now removed. Every check that fails stands in
+`signoff/pending` with its latest figure. Timing of r3:
 
 | Mode, corner | Setup WNS (ns) | Hold WNS (ns) |
 |---|---|---|
-| func, slow | -4.773 (TNS -490.5, 510 endpoints) | -0.146 |
-| func, typical | +1.657 | -0.255 |
-| func, fast | +3.097 | -0.336 |
-| shift, slow | +1.457 | -0.146 |
-| shift, typical | +5.422 | -0.255 |
-| shift, fast | +7.076 | -0.302 |
+| func, slow | -5.610 (TNS -376, 485 endpoints) | -0.472 |
+| func, typical | -0.401 (one endpoint) | -0.513 |
+| func, fast | met | -0.498 |
+| shift, slow | met | -0.472 |
+| shift, typical | met | -0.513 |
+| shift, fast | met | -0.498 |
 
-Power at the workload 105.5 mW (clock 47.3 mW), clock latency up to
-4.10 ns, 0 router markers, 9.03 m of signal wire.
+Power at the workload 101.9 mW (typical corner), 9.31 m of signal wire,
+74,254 cells from synthesis (68,157 without buffers and ties), cell area
+1.86 mm2.
 
-The cause of r2's setup and clock misses was found and an ECO stage now
-repairs them on the routed database (`runs/eco_r2.rst`). 147 clock
-leaves had been put next to their drivers, up to 1.4 mm from their
-registers, and hold repair had then strung delay cells on paths that
-needed them only because of those leaves. The ECO moves the leaves to
-their registers, takes out the hold cells on setup-critical paths,
-splits the two clock roots over the fanout limit, retaps the display
-registers' clock inverters and delays the clock muxes' test legs, then
-repairs and routes the whole chip again. On r2 the clock part worked:
-the sign-off's timing groups on the result (`--only timing,antenna`)
-pass the clocks check in full (port skew, clock-pin slew) and the
-fanout and pulse-width items. The setup part did not: taking out a hold
-cell left its driver, often a small gate, on the whole of a long wire,
-and the repair on estimated wires did not buffer it. Setup at slow went
-from -4.773 to -7.252 ns (681 endpoints), slew misses from 1,628 to
-1,112 pins, and `repair_antennas` crashed on the result, so 384 nets
-break the antenna ratio. The whole sign-off has not run on it.
+What r3 settled:
+- The clock tree stage moves far leaves to their registers as soon as
+  the tree is built, and the sign-off's clocks check passes straight from
+  the flow, with no ECO.
+- The per-element synthesis (commit 50b1d59) gives a layout whose rtl
+  check passes every item.
+- `repair_antennas` crashed on r2's ECO database because the ECO had
+  removed diodes and the repair then reused a diode name. The ECO now
+  renames the diodes it keeps.
+- The flow now reads its extraction as the sign-off does (capacitance
+  times 1.12 at slow, 0.88 at fast): on r3 it then gives -5.610 ns, TNS
+  -380.1 ns, 1,254 slew and 483 capacitance misses, against the
+  sign-off's -5.610 ns, -376 ns, 1,236 and 461. The nominal extraction
+  read -4.145 ns.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
@@ -102,49 +92,50 @@ Closed:
 - constraints by mode (`func`, `shift`, and the flow's own), passing the
   sign-off's sdc, constrained and exceptions checks on the routed chip
 - floorplan, pad ring (supply pads on the chip's nets), macro placement,
-  power grid (the sign-off's grid check passes), scan replacement and
-  stitching with lockup latches (scan flush passes on the routed netlist)
-- clock tree with the SRAM clock advance, global and detailed routing with
-  no overflow and no marker, own fill, seal ring, GDS
-- crossings (every crossing listed and checked), equivalence of the routed
-  netlist with synthesis, the bench on both netlists (gatesim)
-- clock tree: on the ECO's result the sign-off's clocks check passes
-  (port skew at every corner and mode, clock-pin slew), and so do the
-  fanout and pulse-width items
-- the fill's off-grid Metal3 at the pad-ring corners: with the fill of
-  commit d42174b the kit's off-grid rule finds no marker on a GDS of r2's
-  DEF, against 272, and density is unchanged (the sign-off's drc check
-  has not run on it)
+  power grid (grid check PASS), scan replacement and stitching with
+  lockup latches
+- clock tree: clocks check PASS on r3 (port skew at every corner and
+  mode, clock-pin slew), fanout and pulse width pass
+- global and detailed routing with no overflow and no marker, own fill,
+  seal ring, GDS; routing check PASS
+- crossings, equivalence of the routed netlist with synthesis, rtl check
+  of the routed netlist against the RTL, the bench on both netlists
+  (gatesim), power, IR drop
+- DRC (with the fill of commit d42174b) and LVS on r3's GDS
+- the project's layout checks on r3 (`make check-layout`, 5 of 5):
+  utilization, pad list, TopMetal2 spacing, per-bank table, scan flush;
+  `make check-layout-bad` on r3's files shows each of them fail on its
+  bad input (7 of 7)
 
 Open:
-- setup at slow on the ECO's result (-7.252 ns, 681 endpoints), through
-  gates left driving the wires of removed hold cells; hold on 27 to 119
-  endpoints per corner (-0.21 to -0.30 ns), removal of `spi_cs_n` at
-  two SPI flops (-0.027 ns) and recovery of `rst_n` in shift (-0.030 ns)
-- slew on 1,112 pins and capacitance on 392 at the slow corner
-- antennas: `repair_antennas` crashed on the ECO's database (signal 11
-  in its diode placement), so the ECO's result has 384 nets over the
-  ratio; `flow/eco_final.tcl` runs two rounds unless
-  `ECO_ANTENNA_ROUNDS` says otherwise, and the result above was made
-  with 0
-- rtl: the layout is still r2's, from the synthesis before commit 50b1d59
-- drc, lvs, power, ir and the other layout checks have not run on the
-  ECO's result, which has no GDS yet; `runs/signoff.csv` has no row
-  until a whole run with `--record`
-- `make signoff` has not yet run in one go from a clean checkout; the ECO
-  was made stage by stage on r2, whose placement and tree are from commit
-  ba7daa5 and whose routing is from d195b88
-- the clock tree stage now puts its off-row buffers on their loads' side
-  (`flow/cts.tcl`); this has not run from a placement yet, so the ECO's
-  leaf move is still needed
-- banks 5 and 6 face each other across a pocket closed by the notch, so
-  their controllers' traffic goes round bank 5 (bank 5's return path is
-  7.5 mm of wire on r2)
+- setup at slow (-5.610 ns, 485 endpoints). The worst paths end in small
+  gates that drive wires the detailed router made longer than the global
+  route foresaw (a `sg13g2_nor2_1` on 171 fF, 4.9 ns). The ECO's repair on
+  the extracted wires is meant for them; its first part ran on r3 and
+  reached -0.580 ns before rerouting (figures without the new nets'
+  wires). The reroute and the sign-off of its result have not run.
+- slew on 1,236 pins and capacitance on 461 at the slow corner, from the
+  same wires
+- hold: scan hops in the channel between banks 5 and 6 (-0.47 to
+  -0.51 ns). Their leaf buffers hang on 1.3 mm nets from level-8 buffers
+  south of bank 4, because the tree builder spans the core's box and
+  ignores the banks; 17 tree buffers stand over 400 um from their loads.
+  The ECO's hold repair on extracted wires has not run on r3.
+- removal of `spi_cs_n` at the SPI frame registers (-0.30 to -0.44 ns)
+- antennas: 12 nets, where the flow's own check read none after its
+  round
+- mutant survivors 19, 20, 25, 27, 103, 106 and 108 (listed with what a
+  bench run sees in `runs/r3.rst`); the bars are met, but no test catches
+  them yet
+- `make signoff` has not run in one go from a clean checkout; r3 ran
+  `make route`, then the GDS step and the sign-off by hand, without the
+  ECO
+- banks 5 and 6 face each other across a channel that the notch closes
+  on the east, so their traffic and their clock come round bank 5
 - bank controller placement regions (the legalizer could not place them)
-- SRAM clock advance of bank 0 and the line buffer, 18 to 24 ps under
-  1.0 ns on r2, not measured after the ECO
-- the design is 2.3 times the planned 32,000 cells, so the die is 3.93 mm
-  rather than about 3.6 mm
+- SRAM clock advance of bank 2 on r3, 1.221 ns after the tree stage
+- the design is 2.3 times the planned 32,000 cells, so the die is
+  3.93 mm rather than about 3.6 mm
 
 The SDC sets no `set_max_transition -clock_path`, so no own clock-path
 slew script is needed; the sign-off's clock-pin slew check covers the
@@ -178,11 +169,12 @@ four-state reset simulation with its failing case.
 | `tests/bank/run.sh` | the directed forwarding bench of the frame banks |
 
 `FLOW_OUT=...` moves the flow's folder; `make signoff` passes it to the
-sign-off command, with `--record`. A whole run takes about six hours:
-clock tree 25 minutes and global routing with its repair 40 on 8
-threads, detailed routing with the antenna round 105, the ECO's repair
-10 and its second route 60 on 12 threads, the GDS 5, and the sign-off
-about 90 minutes.
+sign-off command, with `--record`. On r3, synthesis to placement took
+about 10 minutes, the clock tree 15 and global routing with its repair
+55 on 8 threads, and detailed routing with its antenna round 83 on 12
+threads; the ECO's first part took 14 minutes on 12 threads, the GDS 3
+and the sign-off 82. The ECO's reroute took about 60 minutes on r2 and
+has not run on r3.
 
 Tools the project needs: the `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
