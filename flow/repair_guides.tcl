@@ -1,4 +1,4 @@
-# Repair on the global router's wires, shared by route_global.tcl and
+# Repair on the global router's wires, used by route_global.tcl and
 # eco_route.tcl. Expects a globally routed database with the SDC read.
 #
 # Nets that the router takes round a bank or the notch can grow by
