@@ -54,6 +54,8 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.1
+source flow/repair_guides.tcl
+wire_rc_for_corners 1.2
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -62,7 +64,6 @@ summary $reports/eco_route_global_first.txt
 # Repair on the router's wires, as after the first global route. On r2's
 # ECO the repair on estimated wires alone left an o21ai_1 driving a wire
 # that the router took round bank 5 (5.45 ns, -7.25 ns of setup).
-source flow/repair_guides.tcl
 repair_on_guides $reports eco 0.05 0.05
 check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

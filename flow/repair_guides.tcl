@@ -57,6 +57,87 @@ proc cells_onto_rows {} {
   return $off_rows
 }
 
+# Wire RC of the global router's estimates, per corner. The sign-off
+# extracts the routed chip with the kit's rules and takes the
+# capacitance times 1.12 at its slow corner and 0.88 at its fast corner;
+# the platform's layer values (setRC.tcl) are fitted to small blocks.
+# On r3 the repair at global route ended at +0.089 ns, and the extraction
+# of the same chip read -4.145 ns at nominal and -5.610 ns as the
+# sign-off reads it, with 743 slew misses left at nominal by a repair
+# with 10% margin. In the kit's extraction rules a Metal2 to Metal4 wire
+# at minimum spacing to both neighbours carries about 0.26 fF/um, against
+# 0.17 fF/um in the layer values, as in the crowded channels between the
+# banks; at 30 to 50% of the tracks taken, about 0.21 fF/um. The layers'
+# capacitance is therefore taken times k (the extraction against the
+# layer values, 1.2 from that reckoning until a routed chip measures it)
+# and times the sign-off's corner factor.
+#
+# TopMetal1 has no layer value in setRC.tcl, and report_layer_rc gives it
+# 0 resistance and 0 capacitance: the vertical routes that cross the
+# banks on it were estimated free of load. It takes its LEF values here
+# (0.0128 ohm/um, 0.111 fF/um).
+proc wire_rc_for_corners {k} {
+  set tech [ord::get_db_tech]
+  set rc [open $::platform/setRC.tcl]
+  set layers {}
+  foreach line [split [read $rc] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+      dict set layers $layer [list $res $cap]
+    }
+  }
+  close $rc
+  if {[dict size $layers] < 5} {
+    error "wire_rc_for_corners: [dict size $layers] layer values read from setRC.tcl"
+  }
+  if {![dict exists $layers TopMetal1]} {
+    # LEF: ohm per square and pF per um2 and per um of edge; set_layer_rc
+    # takes kohm and pF per um
+    set top [$tech findLayer TopMetal1]
+    set width [expr {[$top getWidth] / double([$tech getDbUnitsPerMicron])}]
+    dict set layers TopMetal1 [list [expr {[$top getResistance] / $width / 1000.0}] \
+      [expr {[$top getCapacitance] * $width + 2 * [$top getEdgeCapacitance]}]]
+  }
+  dict for {layer values} $layers {
+    lassign $values res cap
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $k * $factor}] -corner $corner
+    }
+  }
+  puts "wire RC for the corners, k = $k:"
+  report_layer_rc -corner slow
+}
+
+# Removal at asynchronous resets from a port (spi_cs_n at the SPI frame
+# registers, -0.30 to -0.44 ns at the sign-off on r3): the hold repair
+# does not take these checks. A delay cell goes in at each RESET_B pin
+# whose removal slack, at any corner, lies under the margin, up to three
+# rounds.
+proc removal_delay_cells {prefix margin} {
+  set count 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [$path pin]
+      set slack [expr {[$path slack] * 1e9}]
+      if {$slack < $margin && [string match */RESET_B [get_full_name $pin]]} {
+        dict set pins [get_full_name $pin] $slack
+      }
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    dict for {name slack} $pins {
+      set pin [get_pins $name]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name ${prefix}_removal_$count -net_name ${prefix}_removal_net_$count
+      puts "delay cell at $name, removal slack [format %.3f $slack] ns"
+      incr count
+    }
+    estimate_parasitics -global_routing
+  }
+  return $count
+}
+
 # prefix names the congestion report of the second global route
 proc repair_on_guides {reports prefix setup_margin hold_margin} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -68,6 +149,7 @@ proc repair_on_guides {reports prefix setup_margin hold_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  puts "removal delay cells: [removal_delay_cells $prefix 0.1]"
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }

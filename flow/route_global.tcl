@@ -28,6 +28,12 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.1
 
+# Wire RC per corner for the estimates on the router's wires
+# (flow/repair_guides.tcl): the layer values times k = 1.2, times 1.12 at
+# slow and 0.88 at fast
+source flow/repair_guides.tcl
+wire_rc_for_corners 1.2
+
 # Global route
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -39,7 +45,6 @@ report_tns -digits 3 >> $reports/route_global_summary.txt
 report_worst_slack -min -digits 3 >> $reports/route_global_summary.txt
 
 # Repair on the routed wires (flow/repair_guides.tcl)
-source flow/repair_guides.tcl
 repair_on_guides $reports route 0.05 0.05
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/route_global_setup.txt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/route_global_hold.txt
@@ -55,6 +60,9 @@ global_connect
 check_placement -verbose
 
 
+# The estimate's wires, for comparison with the extraction after
+# detailed routing (flow/rc_correlation.py)
+estimate_parasitics -global_routing -spef_file $out/route_global_est.spef
 report_worst_slack -max -digits 3 > $reports/route_global_final.txt
 report_tns -digits 3 >> $reports/route_global_final.txt
 report_worst_slack -min -digits 3 >> $reports/route_global_final.txt
