@@ -34,6 +34,43 @@ set_global_routing_layer_adjustment TopMetal1 0.1
 source flow/repair_guides.tcl
 wire_rc_for_corners 1.2
 
+# Diodes at the gates that an SRAM drives. The SRAMs' abstracts carry no
+# antenna values, so the flow's antenna check passes these nets while the
+# sign-off's found 12 of them over the ratio on r3 (worst 281.6, a bank's
+# read data on Metal4). A diode goes in beside each such gate before
+# routing.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink getInst] eq $inst || ![$sink isInputSignal]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+      $diode setLocation {*}[[$sink getInst] getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "diodes at gates driven by SRAMs: $diodes"
+if {$diodes == 0} {
+  error "no gate driven by an SRAM found"
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Global route
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
