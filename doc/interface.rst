@@ -218,6 +218,17 @@ the number of thresholds that it reaches. Samples after the 2,048th of a
 spoke are ignored. The spoke's sample count ``n`` is the number of samples
 kept. A spoke with ``n = 0`` is not drawn and not counted.
 
+Threshold changes. A write to ``THRESH_k`` applies to every sample that is
+sampled on or after the sixth rising edge of ``vid_clk`` after the write
+takes effect (see SPI), and to no sample that is sampled before the fourth
+such edge. Samples on the fourth and fifth edges may use either value.
+The write crosses two synchronizers on its way, and if one of them
+resolves a cycle late the sixth edge becomes the seventh. For
+example, if a write takes effect 50 ns before the last sample of a spoke is
+sampled and the next spoke follows without a gap, the first spoke keeps the
+old value throughout, the next spoke's header beats fall on the fourth and
+fifth edges, and all of its samples use the new value.
+
 Line buffer halves. The line buffer holds two spokes. A spoke is accepted
 only if a half is free and granted to the video input when its header 0
 arrives. Otherwise the whole spoke is dropped: none of its samples is

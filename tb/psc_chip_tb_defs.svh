@@ -27,6 +27,7 @@ localparam logic [7:0] OP_VID_HOLD = 8'h12;
 localparam logic [7:0] OP_SAME = 8'h13;
 localparam logic [7:0] OP_TEST_MODE_WRITE = 8'h14;
 localparam logic [7:0] OP_COUNTER_VIEW = 8'h15;
+localparam logic [7:0] OP_WRITE_IN_SPOKE = 8'h16;
 
 // registers
 localparam logic [6:0] REG_CTRL = 7'h01;

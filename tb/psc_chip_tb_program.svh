@@ -140,6 +140,67 @@ task automatic read_counter_across_step(input logic [6:0] address, input logic [
   fail($sformatf("irq did not rise while register %02h was read", address));
 endtask
 
+// Threshold timing. The next queued spoke is released so that its last beat
+// is sampled 50 ns after the write takes effect, on the third vid_clk edge
+// after it. The spoke queued behind it follows without a gap, so its header
+// beats take the fourth and fifth edges and its first sample the sixth. The
+// expected frame has the first spoke mapped with the old register value and
+// the second with the new one.
+task automatic write_in_spoke(input logic [6:0] address, input logic [15:0] data);
+  int spoke;
+  int beats;
+  realtime earliest;
+  realtime last_beat;
+  realtime start;
+  sampled_beat_t edges [$];
+  int expected_spoke;
+  int expected_beat;
+  bit expected_start;
+
+  while (video_busy)
+    @(posedge clk_core);
+  if (video_queue.size() < 2 || !video_hold) begin
+    fail("a timed write needs two held spokes in the queue");
+    return;
+  end
+  spoke = video_spoke + 1;
+  beats = int'(video_queue[0][24:13]) + 2;
+
+  // slot on the vid_clk grid
+  earliest = $realtime + 100.0 + ((beats * VID_PERIOD > 48 * SPI_HALF + 50.0) ? beats * VID_PERIOD
+                                                                               : 48 * SPI_HALF + 50.0);
+  last_beat = vid_rise_time + VID_PERIOD * $ceil((earliest - vid_rise_time) / VID_PERIOD);
+  start = last_beat - 50.0 - 48 * SPI_HALF;
+
+  video_release_mode = 3;
+  video_release_ns = last_beat - (beats - 1) * VID_PERIOD;
+  video_hold = 1'b0;
+  #(start - $realtime);
+  beat_log.delete();
+  beat_log_on = 1'b1;
+  spi_write(address, data);
+  while (beat_log.size() == 0 || beat_log[beat_log.size() - 1].time_ns < spi_commit_time + 5.5 * VID_PERIOD)
+    @(posedge clk_core);
+  beat_log_on = 1'b0;
+
+  // the six edges after the write, by the testbench's own vid_clk
+  foreach (beat_log[i])
+    if (beat_log[i].time_ns > spi_commit_time && edges.size() < 6)
+      edges.push_back(beat_log[i]);
+  for (int k = 1; k <= edges.size(); k++) begin
+    expected_spoke = (k <= 3) ? spoke : spoke + 1;
+    expected_beat = (k <= 3) ? beats - 4 + k : k - 4;
+    expected_start = (k == 4);
+    if (edges[k - 1].valid !== 1'b1 || edges[k - 1].start !== expected_start || edges[k - 1].spoke != expected_spoke
+        || edges[k - 1].beat != expected_beat)
+      fail($sformatf("vid_clk edge %0d after the write of register %02h took spoke %0d beat %0d, expected spoke %0d beat %0d",
+                     k, address, edges[k - 1].spoke, edges[k - 1].beat, expected_spoke, expected_beat));
+  end
+  $display("[%0t] register %02h written at %0.1f ns, spoke %0d ends on the edge at +%0.1f ns, spoke %0d starts at +%0.1f ns",
+           $time, address, spi_commit_time, spoke, edges[2].time_ns - spi_commit_time, spoke + 1,
+           edges[3].time_ns - spi_commit_time);
+endtask
+
 // A write frame that is already running when rst_n rises must be ignored.
 task automatic spi_across_reset(input logic [6:0] address, input logic [15:0] data);
   logic [7:0] command;
@@ -295,6 +356,8 @@ task automatic run_program();
         test_mode_write(word[38:32], word[15:0]);
       OP_COUNTER_VIEW:
         read_counter_across_step(word[38:32], word[15:0], int'(word[31:16]));
+      OP_WRITE_IN_SPOKE:
+        write_in_spoke(word[38:32], word[15:0]);
       OP_SAME: begin
         spi_read(word[6:0], value, command_time);
         if (value !== last_read[word[6:0]] + word[31:16])

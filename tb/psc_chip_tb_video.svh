@@ -13,14 +13,43 @@ bit          video_abort = 1'b0;
 bit          video_busy = 1'b0;
 int          video_spoke = -1;
 int          video_beat = BEAT_DONE;
+int          driven_beat = 0;
 realtime     spoke_end_time [SPOKES_MAX];
+realtime     vid_rise_time = 0;
+
+always @(posedge vid_clk)
+  vid_rise_time = $realtime;
+
+// beats as the chip samples them
+typedef struct {
+  realtime time_ns;
+  logic    valid;
+  logic    start;
+  int      spoke;
+  int      beat;
+} sampled_beat_t;
+
+bit            beat_log_on = 1'b0;
+sampled_beat_t beat_log [$];
+
+always @(posedge vid_clk) begin
+  sampled_beat_t entry;
+  if (beat_log_on) begin
+    entry.time_ns = $realtime;
+    entry.valid = vid_valid;
+    entry.start = vid_spoke_start;
+    entry.spoke = video_spoke;
+    entry.beat = driven_beat;
+    beat_log.push_back(entry);
+  end
+end
 
 always @(posedge rst_n)
   rst_n_rise_time = $realtime;
 
 // A timed release lets header 0 meet the first vid_clk rising edge at least
-// video_release_ns after the next rst_n rise (mode 1) or after the last SPI
-// write took effect (mode 2).
+// video_release_ns after the next rst_n rise (mode 1), after the last SPI
+// write took effect (mode 2), or from the time video_release_ns on (mode 3).
 function automatic bit release_due();
   realtime sampled;
   sampled = $realtime + VID_PERIOD / 2.0;
@@ -30,6 +59,8 @@ function automatic bit release_due();
              && sampled >= rst_n_rise_time + video_release_ns;
     2:
       return sampled >= spi_commit_time + video_release_ns;
+    3:
+      return sampled >= video_release_ns - 1.0;
     default:
       return 1'b1;
   endcase
@@ -90,6 +121,7 @@ initial begin : video_source
         else
           vid_data = sample_value(beat - 2, seed);
         video_beat = beat;
+        driven_beat = beat;
         beat++;
       end
       if (junk && beat == 2 && vid_valid) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench programs and expected frames of tests/cases from the reference model."""
 
+import copy
 import os
 import random
 import sys
@@ -33,6 +34,7 @@ OP_VID_HOLD = 0x12
 OP_SAME = 0x13
 OP_TEST_MODE_WRITE = 0x14
 OP_COUNTER_VIEW = 0x15
+OP_WRITE_IN_SPOKE = 0x16
 
 SPOKE_VALID_GAPS = 1
 SPOKE_JUNK = 2
@@ -92,6 +94,13 @@ class Scenario:
             self.chip.write(address, data if groups % 2 else ~data)
         if address == m.CTRL:
             self.display_on = bool(data & m.DISP_EN)
+
+    def write_in_spoke(self, address, data):
+        """A write that takes effect 50 ns before the last beat of the next queued spoke is sampled;
+        that spoke and the one queued behind it are held until then."""
+        self.emit(OP_WRITE_IN_SPOKE, (address << 32) | data,
+                  f"write 0x{address:02x} = 0x{data:04x} 50 ns before the last beat of the next spoke")
+        self.chip.write(address, data)
 
     def test_mode_write(self, address, data):
         """A write shifted in on clk_core edges in test mode."""
@@ -411,6 +420,35 @@ def spi():
         sc.emit(OP_COUNTER_VIEW, (m.STEP_COUNT << 32) | (offset << 16) | sc.chip.step_count,
                 f"STEP_COUNT reads {sc.chip.step_count - 1} or {sc.chip.step_count} as irq tells, from {offset} ns")
         sc.wait_idle()
+
+    # Each sample of the two spokes shows as its own pixels at this SPP and
+    # step, and the write moves every level but that of 255 by one.
+    sc.step("threshold write between the last sample of one spoke and the first of the next")
+    sc.write(m.MAX_STEP, 0x00FF)
+    sc.write(m.SPP, 0x0010)
+    sc.write(m.THRESH_BASE + 1, 0x00FF)
+    sc.spoke(900, beats=12, gap=10, preload=False)
+    sc.terminate(gap=10)
+    sc.wait_idle()
+    before = copy.deepcopy(sc.chip)
+    sc.vid_hold(True)
+    _, seed_old = sc.spoke(1155, beats=12, preload=False)
+    _, seed_new = sc.spoke(1410, beats=12, preload=False, fate="deferred")
+    sc.write_in_spoke(m.THRESH_BASE + 1, 0x0000)
+    after = copy.deepcopy(sc.chip)
+    sc.apply_deferred()
+    sc.terminate(gap=10)
+    sc.wait_idle()
+    old_levels = [before.level(v) for v in m.spoke_samples(seed_old, 12)]
+    new_levels = [after.level(v) for v in m.spoke_samples(seed_new, 12)]
+    for spoke, index in ((0, 9), (0, 10), (0, 11), (1, 0), (1, 1), (1, 2)):
+        levels = [list(old_levels), list(new_levels)]
+        samples = m.spoke_samples((seed_old, seed_new)[spoke], 12)
+        levels[spoke][index] = (after if spoke == 0 else before).level(samples[index])
+        frame = copy.deepcopy(before)
+        frame.draw(1155, levels[0])
+        frame.draw(1410, levels[1])
+        assert (frame.frame != sc.chip.frame).any(), f"spoke {spoke} sample {index} does not show the threshold"
     sc.check_frame()
     sc.finish()
 
