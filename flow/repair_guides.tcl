@@ -103,6 +103,17 @@ proc wire_rc_for_corners {k} {
       set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $k * $factor}] -corner $corner
     }
   }
+
+  # Placement estimates, for nets that the repair makes
+  set rc [open $::platform/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+      foreach {corner factor} {slow 1.12 fast 0.88} {
+        set_wire_rc -$kind -resistance $res -capacitance [expr {$cap * $k * $factor}] -corner $corner
+      }
+    }
+  }
+  close $rc
   puts "wire RC for the corners, k = $k:"
   report_layer_rc -corner slow
 }
@@ -138,8 +149,28 @@ proc removal_delay_cells {prefix margin} {
   return $count
 }
 
+# The router's wires are read back as SPEF for repair_design. With the
+# global router as the source of parasitics, repair_design routes every
+# net it changes again, and each of those routes scans the whole grid: on
+# the first run with TopMetal1 loaded it had not finished a tenth of the
+# nets in 25 minutes. Nets that the repair changes take placement
+# estimates instead.
+proc read_guide_parasitics {spef} {
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  set root [file rootname $spef]
+  foreach corner {slow fast} {
+    set file ${root}_$corner.spef
+    if {![file exists $file]} {
+      error "read_guide_parasitics: $file not written"
+    }
+    read_spef -corner $corner $file
+  }
+}
+
 # prefix names the congestion report of the second global route
 proc repair_on_guides {reports prefix setup_margin hold_margin} {
+  read_guide_parasitics $::env(FLOW_OUT)/${prefix}_guides.spef
   repair_design -slew_margin 10 -cap_margin 10
   puts "cells put on rows before legalizing: [cells_onto_rows]"
   detailed_placement -max_displacement {1500 300}

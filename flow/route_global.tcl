@@ -67,9 +67,20 @@ puts "diodes at gates driven by SRAMs: $diodes"
 if {$diodes == 0} {
   error "no gate driven by an SRAM found"
 }
+
+# Repair on placement estimates with the corner wire RC first, which is
+# fast; the repair on the router's wires follows
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+puts "cells put on rows before legalizing: [cells_onto_rows]"
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
 
 # Global route
 pin_access
@@ -80,6 +91,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/route_global_summary.txt
 report_tns -digits 3 >> $reports/route_global_summary.txt
 report_worst_slack -min -digits 3 >> $reports/route_global_summary.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 > $reports/route_global_first_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/route_global_first_electrical.txt
+write_db $out/route_global_first.odb
 
 # Repair on the routed wires (flow/repair_guides.tcl)
 repair_on_guides $reports route 0.05 0.05
