@@ -100,10 +100,11 @@ repair_on_guides $reports route 0.05 0.05
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/route_global_setup.txt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/route_global_hold.txt
 
-# Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_antennas -report_file $reports/route_antennas_global.txt
-check_placement -verbose
+# No antenna repair on the router's wires. On r4 it inserted 461 jumpers
+# and 908 diodes after the timing repair, and the nets it took again came
+# back round banks 4 and 5: setup went from -1.298 to -11.534 ns (a
+# sg13g2_buf_8 on 2.3 pF, nine diodes on its net). The round after
+# detailed routing (route.tcl) repairs the antennas on the real wires.
 
 # Fill cells only, before detailed routing. Decap cells break M1.b here.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
