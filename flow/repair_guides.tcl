@@ -156,7 +156,11 @@ proc removal_delay_cells {prefix margin} {
 # nets in 25 minutes. Nets that the repair changes take placement
 # estimates instead.
 proc read_guide_parasitics {spef} {
-  estimate_parasitics -global_routing -spef_file $spef
+  # route_global.tcl, resumed, reads the first route's SPEF again
+  if {![info exists ::reuse_guide_spef] || !$::reuse_guide_spef} {
+    estimate_parasitics -global_routing -spef_file $spef
+  }
+  set ::reuse_guide_spef 0
   estimate_parasitics -placement
   set root [file rootname $spef]
   foreach corner {slow fast} {
@@ -181,6 +185,13 @@ proc repair_on_guides {reports prefix setup_margin hold_margin} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   puts "removal delay cells: [removal_delay_cells $prefix 0.1]"
+  # The incremental mode legalizes the buffers it adds, but not the cells
+  # that repair_timing sizes up in place or the hold cells: on r4, 879
+  # cells overlapped (DPL-0033 at the check after the fill cells). The
+  # router takes the nets of the cells that move here at the end of the
+  # incremental mode.
+  detailed_placement -max_displacement {500 100}
+  check_placement -verbose
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }

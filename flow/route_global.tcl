@@ -1,7 +1,12 @@
 # Global route, antennas and fill; the guides stay in the database
 set out $::env(FLOW_OUT)
 set reports $out/reports
-read_db $out/cts.odb
+# ROUTE_GLOBAL_RESUME=1 starts from the first global route
+# (route_global_first.odb, and the SPEF of its wires that the repair
+# writes), for a change in the repair that follows it; the first route
+# takes about 40 minutes.
+set resume [expr {[info exists ::env(ROUTE_GLOBAL_RESUME)] && $::env(ROUTE_GLOBAL_RESUME)}]
+read_db [expr {$resume ? "$out/route_global_first.odb" : "$out/cts.odb"}]
 source flow/setup.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -34,6 +39,7 @@ set_global_routing_layer_adjustment TopMetal1 0.1
 source flow/repair_guides.tcl
 wire_rc_for_corners 1.2
 
+if {!$resume} {
 # Diodes at the gates that an SRAM drives. The SRAMs' abstracts carry no
 # antenna values, so the flow's antenna check passes these nets while the
 # sign-off's found 12 of them over the ratio on r3 (worst 281.6, a bank's
@@ -94,6 +100,25 @@ report_worst_slack -min -digits 3 >> $reports/route_global_summary.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 > $reports/route_global_first_setup.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/route_global_first_electrical.txt
 write_db $out/route_global_first.odb
+} else {
+  # The first route's wires, as the repair below first reads them: the
+  # SPEF that it wrote from them (read_guide_parasitics). Its slack must
+  # come out within 0.2 ns of the first route's: on r4 the SPEF read back
+  # gave -7.449 ns where the router's own estimate gave -7.563 ns, and the
+  # repair reads the SPEF in a whole run as well. read_guides alone does
+  # not give the router's wires back to the estimates (-0.180 ns).
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/route_guides_$corner.spef
+  }
+  set first [lindex [exec head -1 $reports/route_global_summary.txt] end]
+  set again [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  puts "resumed from the first global route: worst slack $again ns, written: $first ns"
+  if {abs($again - $first) > 0.2} {
+    error "route_global: the resumed first route reads $again ns, not $first ns"
+  }
+  set ::reuse_guide_spef 1
+}
 
 # Repair on the routed wires (flow/repair_guides.tcl)
 repair_on_guides $reports route 0.05 0.05
