@@ -181,7 +181,10 @@ proc repair_on_guides {reports prefix setup_margin hold_margin} {
   check_placement -verbose
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/${prefix}_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  # -allow_congestion here too: each global_route call sets it, and with
+  # overflow left (5 edges on r4's second route) the estimates then count
+  # no routes at all (EST-0005 at the next estimate_parasitics)
+  global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   puts "removal delay cells: [removal_delay_cells $prefix 0.1]"
