@@ -1,0 +1,212 @@
+# ECO on the routed database, incremental: repair on the extracted wires
+# as the sign-off reads them, legalize only the new and changed cells, and
+# route only the nets whose pins changed or moved. Clean nets keep their
+# wires. Writes eco.odb and final.* again.
+#
+# The full-route ECO (eco_place.tcl, eco_route.tcl, eco_final.tcl) routes
+# every signal net afresh, which takes about as long as the first route;
+# this stage follows the sequence for a change on a routed database:
+# incremental global route around the edits, then the detailed router on
+# the nets without wires. It is not yet a make target: `make eco` still
+# runs the full-route ECO. Run it with FLOW_OUT set, from the project's
+# root: openroad -no_init -exit flow/eco_incr.tcl
+set out $::env(FLOW_OUT)
+set reports $out/reports
+read_db $out/route.odb
+source flow/setup.tcl
+# Pinned, like every stage, so that it repeats exactly; 8 threads, so
+# that it can run beside a sign-off run
+set_thread_count 8
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# As at global route (route_global.tcl)
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+source flow/repair_guides.tcl
+define_process_corner -ext_model_index 0 X
+set block [ord::get_db_block]
+
+proc summary {file} {
+  # The STA's own figures are in seconds
+  set out [open $file w]
+  puts $out "worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+  puts $out "setup TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+  puts $out "worst hold slack [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+  close $out
+  puts "[file tail $file]: [string map {\n ", "} [string trim [exec cat $file]]]"
+}
+
+proc connectivity {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc places {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [list {*}[$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $result
+}
+
+# Parasitics: placement estimates with the corner wire RC for the nets
+# that the repair makes or changes, the extraction for every other net,
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one as the
+# sign-off reads it (route.tcl wrote final_max.spef and final_min.spef).
+wire_rc_for_corners 1.2
+estimate_parasitics -placement
+foreach {corner file} {slow final_max.spef fast final_min.spef} {
+  if {![file exists $out/$file]} {
+    error "eco_incr: $out/$file missing"
+  }
+  read_spef -corner $corner $out/$file
+}
+summary $reports/eco_before.txt
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_before_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
+
+remove_fillers
+set nets_before [connectivity]
+set places_before [places]
+
+# The cells that exist now stay where they are while the new and resized
+# ones are legalized
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+# Removal at RESET_B pins, which the hold repair does not take
+set removal 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [expr {[$path slack] * 1e9}]
+    set name [get_full_name [$path pin]]
+    if {$slack < 0.05 && [string match */RESET_B $name]} {
+      dict set pins $name $slack
+    }
+  }
+  if {![dict size $pins]} {
+    break
+  }
+  dict for {name slack} $pins {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_removal_$removal -net_name eco_removal_net_$removal
+    puts "ECO: delay cell at $name, removal slack [format %.3f $slack] ns"
+    incr removal
+  }
+}
+puts "ECO: $removal removal delay cells"
+
+set places_repaired [places]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq [dict get $places_repaired $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] cells locked, cells put on rows: [cells_onto_rows]"
+detailed_placement -max_displacement {1500 300}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+summary $reports/eco_placed.txt
+
+# Nets whose pins changed, or whose cells moved or changed, lose their
+# wires; the incremental global route gives them new guides
+set nets_after [connectivity]
+set places_after [places]
+set changed {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set changed $name 1
+  }
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: [dict size $changed] cells new, moved or changed; $touched nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+write_db $out/eco_placed.odb
+
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas on the new wires, as in route.tcl
+check_antennas -report_file $reports/eco_antennas_first.txt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Databases, DEF and netlist, written before extraction
+write_db $out/eco.odb
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
+
+# Timing after the ECO, on extracted wires read as the sign-off reads them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/final_max.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/final_min.spef
+read_spef -corner slow $out/final_max.spef
+read_spef -corner fast $out/final_min.spef
+summary $reports/eco_summary.txt
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set drc [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+set file [open $reports/eco_summary.txt a]
+puts $file "router markers $markers"
+close $file
+report_design_area >> $reports/eco_summary.txt
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_setup.txt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
