@@ -136,6 +136,15 @@ Area is the standard-cell area.
      - 2 at the first global route, 0 after repair
      - 0 router markers
      - 
+   * - r4: TopMetal1 and corner factors in the estimates, repair before the first route, SRAM output diodes
+     - ae742e1 (global route restarted from the first route)
+     - global route (try 7); detailed routing unfinished
+     - -4.307 (router's wires)
+     - -69.1
+     - -0.475 (fast, before the last legalization)
+     - 5 after repair (the restart's second route)
+     - 27,467 after the second of the router's passes; unfinished
+     - 
 
 Records:
 
@@ -150,6 +159,7 @@ Records:
 - ECO on r2: far clock leaves, hold cells and a second route
 - Synthesis: array registers keep their RTL names
 - r3: the first layout from the per-element synthesis
+- r4: wire load at global route
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -166,6 +166,31 @@ left no overflow: the overflow comes with the restart, whose second
 route starts without the first one's congestion history. The restart
 saves time only where that route is clean.
 
+Detailed routing
+----------------
+
+``route.tcl`` (12 threads) started on try 7's database at 23:39 UTC.
+Its first pass (40 minutes) ended with 71,704 violations and its second
+(21 minutes) with 27,467; the third stood at 30% with 28,004 violations
+when this record was written. On r3, on another machine, the whole
+detailed route with its antenna round had taken 83 minutes. The cause of
+the slower first pass on r4 has not been looked into.
+
+Not run on r4
+-------------
+
+- the end of detailed routing, its antenna round and the extraction;
+  the flow's extracted slack, which on r3 equalled the sign-off's, is
+  therefore not known for r4
+- the GDS, the sign-off command and the project's layout checks
+- the incremental ECO (``flow/eco_incr.tcl``), written for this
+  database: repair on the extraction as the sign-off reads it, only new
+  and changed cells legalized (the others locked), only the nets of
+  those cells routed again, an antenna round, and the final files
+- ``flow/rc_correlation.py`` on the estimate's SPEF
+  (``route_global_est_slow.spef``) against the extraction, which would
+  measure the factor k = 1.2
+
 Diodes at the SRAM outputs
 --------------------------
 

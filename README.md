@@ -27,7 +27,8 @@ the layout is the flow of commit f63e576 from synthesis to detailed
 routing and the GDS, with no ECO; the sign-off ran on it at commit
 763a63c (`signoff run signoff/psc_chip.toml -D flow=build/r3 --record
 -j 12`, 82 minutes) and wrote its row to `runs/signoff.csv`. See
-`runs/r3.rst`.
+`runs/r3.rst`. r4, the next layout, has not reached the sign-off (see
+Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +46,7 @@ routing and the GDS, with no ECO; the sign-off ran on it at commit
 | Per-bank table | positive slack on every bank | every path positive; worst bank 6 read +1.39 ns, longest bank 6 return 7,029 um at +4.74 ns (`runs/bank_table.rst`) | r3, `make check-layout` |
 | TopMetal2 spacing, pad list, scan flush | clean | PASS | r3, `make check-layout` |
 | Four-state reset simulation | no control output unknown | PASS | `make check-reset` |
-| Function checks | bench, coverage 90%, mutants at least 85% | bench 12 of 12, coverage and mutants PASS (26 of 30, control 17 of 20; survivors listed in `runs/r3.rst`) | r3, sign-off; bench of commit cc93ee6 on the RTL of 662fb1c |
+| Function checks | bench, coverage 90%, mutants at least 85% | bench 12 of 12, coverage and mutants PASS (26 of 30, control 17 of 20; survivors listed in `runs/r3.rst`); with the bench of 01e66fe: bench 12 of 12, coverage 99.85% of lines and 99.49% of branches, mutants 27 of 30, control 17 of 20 | r3, sign-off, bench of commit cc93ee6 on the RTL of 662fb1c; `signoff run ... --only bench,coverage,mutants -j 4` at 01e66fe (`runs/r4.rst`) |
 
 ## Status
 
@@ -70,6 +71,22 @@ them, and those rows are now removed. Every check that fails stands in
 Power at the workload 101.9 mW (typical corner), 9.31 m of signal wire,
 74,254 cells from synthesis (68,157 without buffers and ties), cell area
 1.86 mm2.
+
+r4 (`runs/r4.rst`) is the next layout: the same RTL, synthesis,
+placement and clock tree as r3 (the same figures), with the global-route
+stage changed (commits fa36f1d to ae742e1). TopMetal1, which carries the
+routes across the banks, now has its wire resistance and capacitance in
+the estimates (the platform's layer values leave it at zero), layer
+capacitance is taken times 1.2 and the sign-off's corner factors, the
+repair starts on placement estimates before the first route, a diode
+stands beside each gate that an SRAM drives (608), the antenna round on
+the router's wires is gone, and the incremental repair is legalized
+before the router takes its nets. The stage ended at -4.307 ns on the
+router's wires (try 7, restarted from the first route with 5 edges of
+overflow left). Its detailed routing (12 threads) counted 71,704
+violations after its first pass and 27,467 after its second, and was in
+its third pass (at 30% with 28,004 violations) when this state was
+committed. It did not finish, so r4 has no extraction, GDS or sign-off.
 
 What r3 settled:
 - The clock tree stage moves far leaves to their registers as soon as
@@ -124,14 +141,32 @@ Open:
 - removal of `spi_cs_n` at the SPI frame registers (-0.30 to -0.44 ns)
 - antennas: 12 nets, where the flow's own check read none after its
   round
-- mutant survivors 19, 20, 25, 27, 103, 106 and 108 (listed with what a
-  bench run sees in `runs/r3.rst`); the bars are met, but no test catches
-  them yet
+- mutant survivors 19, 25, 27, 103, 106 and 108 (listed with what was
+  found for each in `runs/r4.rst`); the bars are met, but no test
+  catches them yet. Mutant 20 is caught since commit 01e66fe
+- r4 (`runs/r4.rst`): global route -4.307 ns (TNS -69.1 ns) on the
+  router's wires after the repair; detailed routing unfinished (27,467
+  violations after its second pass); no extraction, GDS or sign-off
+- the global-route stage restarted from its first route
+  (`ROUTE_GLOBAL_RESUME=1`) left 5 overflowed edges after its second
+  route where the runs from the tree left none, and its hold repair then
+  took 38 minutes instead of 8; a restart saves time only where that
+  route comes out clean
+- the incremental ECO (`flow/eco_incr.tcl`: repair on the extraction,
+  only new and changed cells legalized, only their nets routed again)
+  has not run and is not a make target yet; `make eco` is
+  still the full-route ECO
 - `make signoff` has not run in one go from a clean checkout; r3 ran
   `make route`, then the GDS step and the sign-off by hand, without the
   ECO
 - banks 5 and 6 face each other across a channel that the notch closes
-  on the east, so their traffic and their clock come round bank 5
+  on the east, so their traffic and their clock come round bank 5. On
+  r4's first global route the worst paths (-7.563 ns) ran from the
+  channel south of banks 3 and 4 into that channel, up to 1.4 mm round
+  the banks; buffers that the repair drops over a bank land on the
+  nearest row, south of it, and drive the whole way round. A floorplan
+  that opens the channel to the south or east, or moves the traffic's
+  source beside it, has not been tried
 - bank controller placement regions (the legalizer could not place them)
 - SRAM clock advance of bank 2 on r3, 1.221 ns after the tree stage
 - the design is 2.3 times the planned 32,000 cells, so the die is
@@ -174,7 +209,11 @@ about 10 minutes, the clock tree 15 and global routing with its repair
 55 on 8 threads, and detailed routing with its antenna round 83 on 12
 threads; the ECO's first part took 14 minutes on 12 threads, the GDS 3
 and the sign-off 82. The ECO's reroute took about 60 minutes on r2 and
-has not run on r3.
+has not run on r3. On r4's machine (15 cores), synthesis to placement
+took 12 minutes, the tree 20, and the global-route stage 65 up to the
+fill cells, 36 of them to the end of the first route;
+`ROUTE_GLOBAL_RESUME=1 make route_global` restarts that stage from its
+first route (`route_global_first.odb` and the SPEF of its wires).
 
 Tools the project needs: the `signoff` command (the project's sign-off;
 only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
