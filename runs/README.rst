@@ -143,7 +143,7 @@ Area is the standard-cell area.
      - -69.1
      - -0.475 (fast, before the last legalization)
      - 5 after repair (the restart's second route)
-     - 27,467 after the second of the router's passes; unfinished
+     - 2,006 after the fourth of the router's passes; unfinished
      - 
 
 Records:

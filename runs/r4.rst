@@ -170,11 +170,16 @@ Detailed routing
 ----------------
 
 ``route.tcl`` (12 threads) started on try 7's database at 23:39 UTC.
-Its first pass (40 minutes) ended with 71,704 violations and its second
-(21 minutes) with 27,467; the third stood at 30% with 28,004 violations
-when this record was written. On r3, on another machine, the whole
-detailed route with its antenna round had taken 83 minutes. The cause of
-the slower first pass on r4 has not been looked into.
+Its first pass (40 minutes) ended with 71,704 violations, its second (21
+minutes) with 27,467 and its third (28 minutes) with 26,178; the fourth
+(10 minutes) ended with 2,006, and the fifth had begun when this record
+was written. Whether the route would have ended clean, as r3's did (0
+markers), is not known. After the third pass they were 17,611 shorts
+(Metal2 8,639, Metal5 4,500, Metal4 3,143, Metal3 1,327) and 8,567 metal
+spacing violations (Metal2 7,267), with 9.69 m of wire and 893,502 vias.
+The violations' places were not read. On r3, on another machine, the
+whole detailed route with its antenna round had taken 83 minutes. The
+cause of the slower first pass on r4 has not been looked into.
 
 Not run on r4
 -------------

@@ -84,9 +84,10 @@ the router's wires is gone, and the incremental repair is legalized
 before the router takes its nets. The stage ended at -4.307 ns on the
 router's wires (try 7, restarted from the first route with 5 edges of
 overflow left). Its detailed routing (12 threads) counted 71,704
-violations after its first pass and 27,467 after its second, and was in
-its third pass (at 30% with 28,004 violations) when this state was
-committed. It did not finish, so r4 has no extraction, GDS or sign-off.
+violations after its first pass, 27,467 after its second, 26,178 after
+its third and 2,006 after its fourth, and was in its fifth when this
+state was committed. It did not finish, so r4 has no extraction, GDS or
+sign-off.
 
 What r3 settled:
 - The clock tree stage moves far leaves to their registers as soon as
@@ -145,8 +146,8 @@ Open:
   found for each in `runs/r4.rst`); the bars are met, but no test
   catches them yet. Mutant 20 is caught since commit 01e66fe
 - r4 (`runs/r4.rst`): global route -4.307 ns (TNS -69.1 ns) on the
-  router's wires after the repair; detailed routing unfinished (27,467
-  violations after its second pass); no extraction, GDS or sign-off
+  router's wires after the repair; detailed routing unfinished (2,006
+  violations after its fourth pass); no extraction, GDS or sign-off
 - the global-route stage restarted from its first route
   (`ROUTE_GLOBAL_RESUME=1`) left 5 overflowed edges after its second
   route where the runs from the tree left none, and its hold repair then
