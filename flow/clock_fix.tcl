@@ -241,10 +241,11 @@ proc test_leg_delay {} {
   return $inserted
 }
 
-# A clock buffer of the register tree: the tree builder's, or a split
+# A clock buffer of the register tree: the tree builder's, a split, or a
+# skew delay cell
 proc is_tree_buffer {inst} {
   set name [$inst getName]
-  return [expr {[string match clkbuf_* $name] || [string match clk_split_* $name]}]
+  return [expr {[string match clkbuf_* $name] || [string match clk_split_* $name] || [string match clk_skew_delay_* $name]}]
 }
 
 proc output_net {inst} {
@@ -459,4 +460,217 @@ proc longest_clock_net {} {
     }
   }
   return $longest
+}
+
+# Register tree skew. The tree builder balances its tree on the cells'
+# first places; putting its buffers on rows and the leaf moves then change
+# its wires by region. On r4's tree, after those steps, the leaves' mean
+# register arrival ran from 3.85 ns in the west arm to 4.8 ns in the east
+# end of the south half (p5 3.83, p95 4.85 ns at the slow corner), and a
+# register in the channel between banks 5 and 6 could launch 1.17 ns before
+# its neighbour captured. Each subtree that arrives early by more than the
+# threshold gets delay in front of its top buffer, the highest such buffer
+# first, so that whole regions move with one chain. One cell per subtree
+# and pass; the arrivals are estimated again after each pass. Returns the
+# cells put in.
+proc register_arrival {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+    return ""
+  }
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc subtree_latest {root_net} {
+  # Nets of the tree in breadth-first order, then the latest register
+  # arrival below each, from the leaves up
+  set order {}
+  set frontier [list $root_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend order $net
+      foreach load [loads_of $net] {
+        if {[is_tree_buffer [$load getInst]]} {
+          set output [output_net [$load getInst]]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set latest {}
+  foreach net [lreverse $order] {
+    set worst ""
+    foreach load [loads_of $net] {
+      set inst [$load getInst]
+      if {[is_tree_buffer $inst]} {
+        set output [output_net $inst]
+        if {$output ne "NULL" && [dict exists $latest [$output getName]]} {
+          set value [dict get $latest [$output getName]]
+        } else {
+          continue
+        }
+      } else {
+        set value [register_arrival $load]
+        # Registers on the falling edge arrive half a period later; they
+        # are not balanced against the rest
+        if {$value eq "" || $value > 8.0} {
+          continue
+        }
+      }
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+    if {$worst ne ""} {
+      dict set latest [$net getName] $worst
+    }
+  }
+  return [list $order $latest]
+}
+
+proc insert_clock_delay {inst cell index} {
+  # A delay cell in front of the input of a tree buffer, at its place
+  set block [ord::get_db_block]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_skew_delay_$index]
+  set delayed [odb::dbNet_create $block clk_skew_net_$index]
+  $delayed setSigType CLOCK
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $delayed
+  $input connect $delayed
+  set box [$inst getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+proc balance_register_tree {root_net threshold passes} {
+  # Delay of each cell at the slow corner, first guesses on the high side,
+  # so that a chain falls short rather than overshoots. After each pass
+  # the guesses are scaled by what the chains added at their buffers'
+  # outputs against what was guessed: a small cell in front of a large
+  # tree buffer also slows that buffer. Buffers are used where they
+  # suffice, as they follow the tree's buffers across the corners more
+  # closely than the delay cells do (on r4's tree sg13g2_buf_2 took 0.15 ns
+  # slow and 0.06 ns fast, sg13g2_dlygate4sd1_1 0.23 and 0.09).
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set guess [dict create sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_2 0.25]
+  set inserted {}
+  # The target stays the latest subtree of the first pass, so that an
+  # overshoot is not passed on to the rest of the tree
+  lassign [subtree_latest $root_net] order latest
+  set target [dict get $latest [$root_net getName]]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    # Top down: each buffer whose subtree, with the delay put in above it
+    # in this pass, is early by more than the threshold gets a chain
+    set stack [list [list $root_net 0.0]]
+    set chains {}
+    set added 0
+    set worst 0.0
+    while {[llength $stack]} {
+      lassign [lindex $stack end] net above
+      set stack [lrange $stack 0 end-1]
+      foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {![is_tree_buffer $inst]} {
+          continue
+        }
+        set output [output_net $inst]
+        if {$output eq "NULL" || ![dict exists $latest [$output getName]]} {
+          continue
+        }
+        set need [expr {$target - [dict get $latest [$output getName]] - $above}]
+        set worst [expr {max($worst, $need)}]
+        set put 0.0
+        if {$need > $threshold} {
+          foreach cell $cells {
+            while {$need - $put >= [dict get $guess $cell]} {
+              lappend inserted [insert_clock_delay $inst $cell [llength $inserted]]
+              set put [expr {$put + [dict get $guess $cell]}]
+              incr added
+            }
+          }
+          # Under the smallest cell's delay: one more of it when that
+          # comes nearer
+          set small [dict get $guess sg13g2_buf_2]
+          if {$need - $put > $small / 2 && $need - $put > $threshold} {
+            lappend inserted [insert_clock_delay $inst sg13g2_buf_2 [llength $inserted]]
+            set put [expr {$put + $small}]
+            incr added
+          }
+          if {$put > 0} {
+            lappend chains [list [$output getName] [expr {$above + $put}]]
+          }
+        }
+        lappend stack [list $output [expr {$above + $put}]]
+      }
+    }
+    puts [format "clock skew pass %d: target %.3f ns, earliest subtree %.3f ns early, %d chains, %d cells, %d in all" \
+      $pass $target $worst [llength $chains] $added [llength $inserted]]
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [subtree_latest $root_net] order moved
+    set guessed 0.0
+    set got 0.0
+    foreach chain $chains {
+      lassign $chain name shift
+      set got [expr {$got + [dict get $moved $name] - [dict get $latest $name]}]
+      set guessed [expr {$guessed + $shift}]
+    }
+    set latest $moved
+    set ratio [expr {min(1.5, max(0.7, $got / $guessed))}]
+    dict for {name delay} $guess {
+      dict set guess $name [expr {$delay * $ratio}]
+    }
+    puts [format "  chains added %.3f ns where %.3f ns was guessed; guesses now %s" $got $guessed \
+      [join [lmap {name delay} $guess {format "%s %.3f" $name $delay}] ", "]]
+  }
+  return [llength $inserted]
+}
+
+# Spread of the register clock arrivals below a tree net, slow (latest)
+# and fast (earliest), for the log
+proc register_spread {root} {
+  set slow {}
+  set fast {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[is_tree_buffer $inst]} {
+          set output [output_net $inst]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+          continue
+        }
+        set arrival [register_arrival $load]
+        if {$arrival eq "" || $arrival > 8.0} {
+          continue
+        }
+        lappend slow $arrival
+        lappend fast [get_property [pin_of $load] arrival_min_rise]
+      }
+    }
+    set frontier $next
+  }
+  set text {}
+  foreach kind {slow fast} {
+    set values [lsort -real [set $kind]]
+    set count [llength $values]
+    lappend text [format "%s min %.3f p1 %.3f p50 %.3f p99 %.3f max %.3f" $kind [lindex $values 0] \
+      [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count / 2}]] \
+      [lindex $values [expr {$count * 99 / 100}]] [lindex $values end]]
+  }
+  return "[llength $slow] registers, [join $text {; }] ns"
 }

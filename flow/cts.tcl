@@ -187,6 +187,18 @@ detailed_placement -max_displacement {1500 300}
 puts "longest clock net after the leaf move: [longest_clock_net]"
 estimate_parasitics -placement
 
+# Skew of the register tree. On r4 the steps above left the registers'
+# clock arriving from 3.82 to 4.87 ns (1st to 99th percentile, slow
+# corner), by region, and the hold repair below then put in 921 delay
+# cells, some of them on paths that later missed setup by 4.3 ns. Early
+# subtrees get delay in front of their top buffer (flow/clock_fix.tcl).
+set register_root [[[$block findInst clkbuf_regs_0_clk_core] findITerm X] getNet]
+puts "register clock arrival before balancing: [register_spread $register_root]"
+puts "clock skew cells: [balance_register_tree $register_root 0.06 6]"
+detailed_placement -max_displacement {1500 300}
+estimate_parasitics -placement
+puts "register clock arrival after balancing: [register_spread $register_root]"
+
 # Registers that drive or capture an SRAM port, through buffers
 proc sram_registers {sram port} {
   set registers {}
