@@ -91,6 +91,44 @@ set places_before [places]
 # The cells that exist now stay where they are while the new and resized
 # ones are legalized
 global_route -start_incremental -allow_congestion
+
+# Hold delay cells on paths under 0.1 ns of setup slack come out first, as
+# in eco_place.tcl. On r4 the worst setup path at the end of global routing
+# (-4.307 ns, bank 5's written_word[3] to write_data[61]) ran through 13
+# of them, put there while the two registers' clocks stood 1.17 ns apart;
+# the hold repair below puts back what hold still needs, within setup.
+# By hand, as remove_buffers stopped the incremental global router
+# (GRT-0703) in r2's ECO; the router sees each change through the
+# database.
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[get_property [get_pins [$inst getName]/X] slack_max] < 0.1} {
+    lappend hold_cells $inst
+  }
+}
+set removed 0
+foreach inst $hold_cells {
+  set feed [[$inst findITerm A] getNet]
+  set delayed [[$inst findITerm X] getNet]
+  if {[llength [$delayed getBTerms]]} {
+    continue
+  }
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delayed
+  incr removed
+}
+puts "ECO: $removed of [llength $hold_cells] hold delay cells on paths under 0.1 ns of setup slack removed"
+summary $reports/eco_unheld.txt
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
