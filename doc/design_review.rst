@@ -110,7 +110,9 @@ runs pass at commit 9d3a453.
        there. r3: advance 1.05 to 1.20 ns at nine SRAMs and 1.22 ns at
        bank 2 (21 ps over the window, open) after the tree stage
        (placement estimates); the sign-off's hold passes at every SRAM
-       input at every corner
+       input at every corner. r5 (the tree stage of commit ed7cd37, with
+       the register tree balanced): every advance 1.073 to 1.136 ns,
+       bank 2 1.136 ns, on placement estimates; not yet on a routed chip
    * - DR-10
      - After ``rst_n`` the banks hold power-up data that never resolves in
        four-state simulation; spokes before the table load use random

@@ -137,13 +137,22 @@ Area is the standard-cell area.
      - 0 router markers
      - 
    * - r4: TopMetal1 and corner factors in the estimates, repair before the first route, SRAM output diodes
-     - ae742e1 (global route restarted from the first route)
-     - global route (try 7); detailed routing unfinished
-     - -4.307 (router's wires)
+     - ae742e1 (global route restarted from the first route); ``make route`` at c88f791
+     - detailed route clean (0 violations); the second after the antenna diodes unfinished
+     - -4.307 (router's wires, end of global route)
      - -69.1
      - -0.475 (fast, before the last legalization)
      - 5 after repair (the restart's second route)
-     - 2,006 after the fourth of the router's passes; unfinished
+     - 0 after the first route; 382 after the eighth pass of the second
+     - 
+   * - r5: r4's placement, register tree balanced after the leaf move
+     - ed7cd37
+     - global route
+     - -3.602 (router's wires)
+     - -84.4
+     - -0.533 (fast, clk_core; stage report)
+     - 7 after repair
+     - not run
      - 
 
 Records:
@@ -160,6 +169,7 @@ Records:
 - Synthesis: array registers keep their RTL names
 - r3: the first layout from the per-element synthesis
 - r4: wire load at global route
+- r5: the register tree balanced after the leaf move (to global route)
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -169,24 +169,39 @@ saves time only where that route is clean.
 Detailed routing
 ----------------
 
-``route.tcl`` (12 threads) started on try 7's database at 23:39 UTC.
-Its first pass (40 minutes) ended with 71,704 violations, its second (21
-minutes) with 27,467 and its third (28 minutes) with 26,178; the fourth
-(10 minutes) ended with 2,006, and the fifth had begun when this record
-was written. Whether the route would have ended clean, as r3's did (0
-markers), is not known. After the third pass they were 17,611 shorts
-(Metal2 8,639, Metal5 4,500, Metal4 3,143, Metal3 1,327) and 8,567 metal
-spacing violations (Metal2 7,267), with 9.69 m of wire and 893,502 vias.
-The violations' places were not read. On r3, on another machine, the
-whole detailed route with its antenna round had taken 83 minutes. The
-cause of the slower first pass on r4 has not been looked into.
+``route.tcl`` (12 threads) ran on try 7's database twice. The first run
+(session of 23:39 UTC) was stopped by the end of its session in its
+fifth pass. The second started at 01:36 UTC on the same database and
+repeated the first run's counts exactly (71,704, 27,467, 26,178 and
+2,006 violations after passes 1 to 4), then went on: 772, 456, 334, 267,
+217, 181, 124, 43 and 9 after passes 5 to 13, 6 after each of the next
+three and 0 after the last (2 hours 21 minutes in all; 9.71 m of wire,
+896,354 vias). After the
+third pass the violations had been 17,611 shorts (Metal2 8,639, Metal5
+4,500, Metal4 3,143, Metal3 1,327) and 8,567 metal spacing violations
+(Metal2 7,267). On r3, on another machine, the whole detailed route with
+its antenna round had taken 83 minutes.
+
+The antenna check on the routed wires then found 580 nets (673 pins)
+over the ratio, and ``repair_antennas`` put in 998 diodes, 27 nets
+remaining, then 2 more diodes and none remaining. The detailed router
+that follows did not take only the changed nets: it assigned tracks for
+all 1,078,255 guides again and its first pass covered the whole chip
+(56,556 violations), then 10,564, 9,051, 2,163, 960, 481, 409 and 382
+after passes 2 to 8, each of the later passes taking about 15 minutes.
+It was in its ninth pass (347 violations at 90%) when this record was
+written, and the stage writes its database only at its end, so the first
+route's clean wires are not kept either. The antenna round so costs at
+least as much as the first route. In the next flow the database is
+written after the first route, and either the second route starts from
+its wires or the diodes go in before the first one.
 
 Not run on r4
 -------------
 
-- the end of detailed routing, its antenna round and the extraction;
-  the flow's extracted slack, which on r3 equalled the sign-off's, is
-  therefore not known for r4
+- the end of the detailed route after the antenna diodes, and the
+  extraction; the flow's extracted slack, which on r3 equalled the
+  sign-off's, is therefore not known for r4
 - the GDS, the sign-off command and the project's layout checks
 - the incremental ECO (``flow/eco_incr.tcl``), written for this
   database: repair on the extraction as the sign-off reads it, only new

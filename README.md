@@ -83,11 +83,21 @@ stands beside each gate that an SRAM drives (608), the antenna round on
 the router's wires is gone, and the incremental repair is legalized
 before the router takes its nets. The stage ended at -4.307 ns on the
 router's wires (try 7, restarted from the first route with 5 edges of
-overflow left). Its detailed routing (12 threads) counted 71,704
-violations after its first pass, 27,467 after its second, 26,178 after
-its third and 2,006 after its fourth, and was in its fifth when this
-state was committed. It did not finish, so r4 has no extraction, GDS or
-sign-off.
+overflow left). Its detailed routing (12 threads, `make route` at commit
+c88f791) ended with 0 violations after 2 hours 21 minutes (9.71 m of
+wire); the antenna round then put in 1,000 diodes and the detailed
+router took the whole chip again: 56,556 violations after its first
+pass and 382 after its eighth, about 15 minutes a pass, unfinished when
+this state was committed. The stage writes its database only at its
+end, so r4 has no routed database, extraction, GDS or sign-off.
+
+r5 (`runs/r5.rst`) is r4's placement through the clock tree of commit
+ed7cd37, which balances the register tree after the leaf move, and
+through global routing: the registers' clock arrives within 4.892 to
+5.107 ns at the slow corner (1st to 99th percentile; r4 3.820 to
+4.870 ns), every SRAM advance lies in the 1.0 to 1.2 ns window, and the
+global-route stage ended at -3.602 ns (TNS -84.4 ns) on the router's
+wires against r4's -4.307 ns (TNS -69.1 ns). r5 has no detailed route.
 
 What r3 settled:
 - The clock tree stage moves far leaves to their registers as soon as
@@ -145,9 +155,18 @@ Open:
 - mutant survivors 19, 25, 27, 103, 106 and 108 (listed with what was
   found for each in `runs/r4.rst`); the bars are met, but no test
   catches them yet. Mutant 20 is caught since commit 01e66fe
-- r4 (`runs/r4.rst`): global route -4.307 ns (TNS -69.1 ns) on the
-  router's wires after the repair; detailed routing unfinished (2,006
-  violations after its fourth pass); no extraction, GDS or sign-off
+- r4 (`runs/r4.rst`): the first detailed route ended clean, the second
+  after the antenna diodes was unfinished (382 violations after its
+  eighth pass); no routed database, extraction, GDS or sign-off
+- the antenna round after detailed routing (`route.tcl`) makes the
+  detailed router take the whole chip again: on r4 it assigned tracks for
+  all 1,078,255 guides and its first pass found 56,556 violations, so the
+  stage took about twice the first route's 2 hours 21 minutes
+- hold delay cells put in by the tree stage on placement estimates sit on
+  paths that the router's wires make long: the worst path at the end of
+  global routing, on r4 (-4.307 ns) and on r5 (-3.602 ns), runs inside
+  bank 5's controller through 13 and 8 of them. The ECO scripts take such
+  cells out on the routed database; the global-route stage does not
 - the global-route stage restarted from its first route
   (`ROUTE_GLOBAL_RESUME=1`) left 5 overflowed edges after its second
   route where the runs from the tree left none, and its hold repair then
@@ -156,10 +175,12 @@ Open:
 - the incremental ECO (`flow/eco_incr.tcl`: repair on the extraction,
   only new and changed cells legalized, only their nets routed again)
   has not run and is not a make target yet; `make eco` is
-  still the full-route ECO
+  still the full-route ECO. Its detailed route after the edits may take
+  the whole chip again, as the antenna round's did on r4
 - `make signoff` has not run in one go from a clean checkout; r3 ran
   `make route`, then the GDS step and the sign-off by hand, without the
-  ECO
+  ECO. With the route stage as it stands (two whole detailed routes,
+  over 4 hours on r4) one such run would take 7 to 8 hours
 - banks 5 and 6 face each other across a channel that the notch closes
   on the east, so their traffic and their clock come round bank 5. On
   r4's first global route the worst paths (-7.563 ns) ran from the
@@ -169,7 +190,11 @@ Open:
   that opens the channel to the south or east, or moves the traffic's
   source beside it, has not been tried
 - bank controller placement regions (the legalizer could not place them)
-- SRAM clock advance of bank 2 on r3, 1.221 ns after the tree stage
+- SRAM clock advance of bank 2 on r3 and r4, 1.221 ns after the tree
+  stage; with the balanced tree of commit ed7cd37 every advance lies in
+  the window (bank 2 1.136 ns, r5), not yet on a routed chip
+- r5 (`runs/r5.rst`) has no detailed route; the balanced tree's effect on
+  the routed chip is not known
 - the design is 2.3 times the planned 32,000 cells, so the die is
   3.93 mm rather than about 3.6 mm
 
