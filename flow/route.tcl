@@ -11,8 +11,11 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # Detailed routing is the longest stage: pinned at 12 threads
 set_thread_count 12
 
-# Detailed route
+# Detailed route. Its database is written at once: on r4 the antenna
+# round below made the router take the whole chip again (over 2 hours),
+# and the clean first route was lost when that second route was stopped.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $out/route_first.odb
 
 # Antennas on the routed wires. The repair at global route leaves some,
 # since the router's layer choice differs (137 nets in r1), so diodes go
