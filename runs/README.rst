@@ -143,7 +143,7 @@ Area is the standard-cell area.
      - -69.1
      - -0.475 (fast, before the last legalization)
      - 5 after repair (the restart's second route)
-     - 0 after the first route; 382 after the eighth pass of the second
+     - 0 after the first route; 347 after the ninth pass of the second
      - 
    * - r5: r4's placement, register tree balanced after the leaf move
      - ed7cd37

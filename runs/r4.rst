@@ -187,10 +187,9 @@ over the ratio, and ``repair_antennas`` put in 998 diodes, 27 nets
 remaining, then 2 more diodes and none remaining. The detailed router
 that follows did not take only the changed nets: it assigned tracks for
 all 1,078,255 guides again and its first pass covered the whole chip
-(56,556 violations), then 10,564, 9,051, 2,163, 960, 481, 409 and 382
-after passes 2 to 8, each of the later passes taking about 15 minutes.
-It was in its ninth pass (347 violations at 90%) when this record was
-written, and the stage writes its database only at its end, so the first
+(56,556 violations), then 10,564, 9,051, 2,163, 960, 481, 409, 382 and
+347 after passes 2 to 9, each of the later passes taking about 15
+minutes. It was in its tenth pass when this record was written, and the stage writes its database only at its end, so the first
 route's clean wires are not kept either. The antenna round so costs at
 least as much as the first route. In the next flow the database is
 written after the first route, and either the second route starts from

@@ -87,7 +87,7 @@ overflow left). Its detailed routing (12 threads, `make route` at commit
 c88f791) ended with 0 violations after 2 hours 21 minutes (9.71 m of
 wire); the antenna round then put in 1,000 diodes and the detailed
 router took the whole chip again: 56,556 violations after its first
-pass and 382 after its eighth, about 15 minutes a pass, unfinished when
+pass and 347 after its ninth, about 15 minutes a pass, unfinished when
 this state was committed. The stage writes its database only at its
 end, so r4 has no routed database, extraction, GDS or sign-off.
 
@@ -156,8 +156,8 @@ Open:
   found for each in `runs/r4.rst`); the bars are met, but no test
   catches them yet. Mutant 20 is caught since commit 01e66fe
 - r4 (`runs/r4.rst`): the first detailed route ended clean, the second
-  after the antenna diodes was unfinished (382 violations after its
-  eighth pass); no routed database, extraction, GDS or sign-off
+  after the antenna diodes was unfinished (347 violations after its
+  ninth pass); no routed database, extraction, GDS or sign-off
 - the antenna round after detailed routing (`route.tcl`) makes the
   detailed router take the whole chip again: on r4 it assigned tracks for
   all 1,078,255 guides and its first pass found 56,556 violations, so the
