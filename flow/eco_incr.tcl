@@ -383,6 +383,30 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   }
   puts "ECO round $round: [dict size $changed] cells new, moved or changed; $touched nets to route again"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+  # The detailed router routes every net that has guides, and the global
+  # route leaves guides on every net, wired or not: r11i's ECO route read
+  # 1,087,919 guides for 103,764 nets, laid the whole chip's tracks again
+  # (56,053 violations after its first pass, 1 h 44 min) and so changed
+  # the wires of nets that its repair had judged on their old extraction.
+  # Nets that keep their wires here lose their guides; the router then
+  # routes only the nets that lost their wires above, around the others.
+  set guided 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } elseif {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  puts "ECO round $round: $guided nets with guides to route, $kept nets keep their wires without guides"
+  if {$guided < $touched} {
+    error "eco_incr: $touched nets lost their wires, but only $guided have guides"
+  }
   write_db $out/eco_placed_$round.odb
 
   # At most 20 passes, as in route.tcl
