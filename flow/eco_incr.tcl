@@ -195,6 +195,48 @@ proc extract {name db} {
   read_spef -corner fast $::spef_min
 }
 
+# Legalizes the cells that are new or moved since the round began (the
+# others are locked), buffers over a bank first put on a row
+# (cells_onto_rows), and estimates again the nets of every cell that this
+# moved, so that the next repair reads them where they stand.
+proc legalize {places_before} {
+  set block [ord::get_db_block]
+  set places_repaired [places]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+        && [dict get $places_before $name] eq [dict get $places_repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set onto [cells_onto_rows]
+  detailed_placement -max_displacement {1500 300}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets {}
+  set moved 0
+  dict for {name place} [places] {
+    if {![dict exists $places_repaired $name] || [dict get $places_repaired $name] eq $place} {
+      continue
+    }
+    incr moved
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  return "[llength $locked] cells locked, $onto put on rows, $moved moved, [dict size $nets] nets estimated again"
+}
+
 # One line per state of the database in eco_rounds.txt
 set rounds_file [open $reports/eco_rounds.txt [expr {$resume ? "a" : "w"}]]
 proc state {label antennas markers} {
@@ -294,6 +336,15 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   set_dont_use $eco_dont_use
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  # The buffers that repair_design drops on a wire over a bank go to a row
+  # (cells_onto_rows), and the legalizer moves others: in r11i 613 went
+  # onto rows and the legalizer's total displacement came to 88,317 um
+  # (690 um at most), after the repair had judged them where they were
+  # dropped. They are legalized here, their nets estimated again where
+  # they now stand, and the repair runs once more before the hold repair.
+  puts "ECO round $round, first legalization: [legalize $places_before]"
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
   unset_dont_use {sg13g2_dlygate*}
   # The display outputs' hold, as read here with both corners loaded, is
   # not the sign-off's (hold_misses above), and the hold repair stops on
@@ -328,23 +379,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
     }
   }
   puts "ECO round $round: $removal removal delay cells"
-
-  set places_repaired [places]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-        && [dict get $places_before $name] eq [dict get $places_repaired $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "ECO round $round: [llength $locked] cells locked, cells put on rows: [cells_onto_rows]"
-  detailed_placement -max_displacement {1500 300}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  puts "ECO round $round, second legalization: [legalize $places_before]"
 
   # Nets whose pins changed, or whose cells moved or changed, lose their
   # wires; the incremental global route gives them new guides
