@@ -91,33 +91,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# The clock trunk is routed in detail before the other nets, along the
-# guides that the global router gives it on an otherwise empty chip
-# (flow/trunk_guides.tcl). The global router passes over nets that have
-# wires, and the detailed router routes only nets that have guides, so
-# here it lays the 35 trunk nets alone. On r10, routed with the other
-# nets, clk_trunk_3_1 (1,466 um between its pins) took 3.0 mm of wire
-# round the line buffer and the crowded channel west of banks 3 and 5,
-# the buffer after it switched in 1.03 ns, and that tap's registers came
-# 0.8 ns after the others at slow. Neither the clock layers Metal4 to
-# TopMetal1 nor TopMetal1 and TopMetal2 kept it straight (builds r11g,
-# r12g); on an empty chip the router takes it straight up Metal2.
-write_db $out/route_global_trunk.odb
-exec env TRUNK_DB=$out/route_global_trunk.odb TRUNK_GUIDES=$out/trunk.guide \
-  openroad -no_init -exit flow/trunk_guides.tcl >& $out/logs/trunk_guides.log
-read_guides $out/trunk.guide
-detailed_route -output_drc $reports/trunk_drc.rpt -verbose 1 -droute_end_iter 10
-set unrouted {}
-foreach net [$block getNets] {
-  if {[string match clk_trunk_* [$net getName]] && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "route_global: trunk nets without wires after their route: $unrouted"
-}
-puts "clock trunk routed first: [llength [lsearch -all -glob [lmap net [$block getNets] {$net getName}] clk_trunk_*]] nets"
-
 # Global route
 pin_access
 # The worst tenth of the nets by slack keep their routes while the
