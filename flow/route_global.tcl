@@ -155,6 +155,57 @@ global_connect
 check_placement -verbose
 
 
+# The clock trunk's guides are those that the global router gives it on
+# an otherwise empty chip (flow/trunk_guides.tcl, in a session of its
+# own). On r10, routed with the other nets, clk_trunk_3_1 (1,466 um
+# between its pins) took 3.0 mm of wire round the line buffer and the
+# crowded channel west of banks 3 and 5, the buffer after it switched in
+# 1.03 ns, and that tap's registers came 0.8 ns after the others at slow;
+# on an empty chip the router takes it straight up Metal2. Only the
+# guides are replaced: r13g routed the trunk in detail in this session
+# instead, and the global router then held wires for 21,676 of 103,153
+# nets and the detailed route stopped on 75 pins without an access point
+# (DRT-1231). The estimates below still read the trunk's first routes.
+write_db $out/route_global_trunk.odb
+exec env TRUNK_DB=$out/route_global_trunk.odb TRUNK_GUIDES=$out/trunk.guide \
+  openroad -no_init -exit flow/trunk_guides.tcl >& $out/logs/trunk_guides.log
+proc replace_trunk_guides {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set guides [open $file]
+  set net NULL
+  set nets 0
+  set boxes 0
+  while {[gets $guides line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[llength $fields] == 1 && $fields ni {( )}} {
+      set net [$block findNet [lindex $fields 0]]
+      if {$net eq "NULL" || ![string match clk_trunk_* [$net getName]]} {
+        error "route_global: [lindex $fields 0] in $file is no trunk net"
+      }
+      $net clearGuides
+      incr nets
+    } elseif {[llength $fields] == 5} {
+      lassign $fields x0 y0 x1 y1 name
+      set layer [$tech findLayer $name]
+      if {$net eq "NULL" || $layer eq "NULL"} {
+        error "route_global: guide line '$line' in $file has no net or layer"
+      }
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      incr boxes
+    } elseif {$fields ni {( )} && [string trim $line] ne ""} {
+      error "route_global: unparsed line '$line' in $file"
+    }
+  }
+  close $guides
+  set trunk [llength [lsearch -all -glob [lmap n [$block getNets] {$n getName}] clk_trunk_*]]
+  if {$nets == 0 || $nets != $trunk} {
+    error "route_global: $file gave guides for $nets nets, the trunk has $trunk"
+  }
+  return "$nets trunk nets, $boxes guide boxes"
+}
+puts "clock trunk guides from the empty chip: [replace_trunk_guides $out/trunk.guide]"
+
 # The estimate's wires, for comparison with the extraction after
 # detailed routing (flow/rc_correlation.py)
 estimate_parasitics -global_routing -spef_file $out/route_global_est.spef
