@@ -281,10 +281,13 @@ answers it.
        TopMetal1 and TopMetal2 (r12g), the global router still sent
        ``clk_trunk_3_1`` round the line buffer, and routed again in the
        ECO it kept its 0.67 pF. On an empty chip the router takes it
-       straight, so the detour comes from the other nets' demand. The
-       global-route stage now routes the trunk in detail first, on its
-       empty-chip guides (r13g): ``clkbuf_trunk_3_2`` 0.090 ns against
-       1.030 ns, and setup met at the stage's end (+0.594 ns). Still open:
+       straight, so the detour comes from the other nets' demand. r13g
+       routed the trunk in detail inside the global-route session; its
+       detailed route then stopped on 75 pins without an access point, and
+       its closing figures stood on wires for 21,676 of 103,153 nets, so
+       they are withdrawn (``runs/r14.rst``). The stage now replaces only
+       the trunk's guides with its empty-chip routes (commit f0ed32d); on
+       r14 ``clk_trunk_3_1`` has guides straight up Metal4. Still open:
        the trunk and the registers' spread after the detailed route.
    * - FP-2
      - Hold cells from the tree stage, put in on placement estimates, sat
@@ -300,7 +303,11 @@ answers it.
        except the union-only SPI path (``runs/r9.rst``). r10: one delay
        cell at ``scan_en``, 493 endpoints, 15 left (11 of them the display
        outputs' two-corner reading), no hold cell on a failing path, setup
-       -0.181 ns (``runs/r10.rst``). Signed off on r10 after the ECO:
+       -0.181 ns (``runs/r10.rst``). The global route's hold repair puts
+       in no cell at all (r10, r13g and r14: ``RSZ-0064`` with 0 cells
+       resized or added; the fall of hold TNS there comes from the
+       estimate being taken again), so hold is in fact repaired only in
+       the ECO, on the extraction (81 cells in r11k's round). Signed off on r10 after the ECO:
        hold -0.180, -0.141 and -0.156 ns on 2, 3 and 11 endpoints (slow,
        typical, fast; r3 -0.47 to -0.51 ns on 7 to 42), still open.
    * - FP-3
@@ -331,8 +338,12 @@ answers it.
        stage and those after. r10 ran the route, ECO and GDS stages in
        turn (route 1 h 59 min, ECO 2 h 21 min, GDS 6 min, sign-off about
        85 min). r11e: the ECO's route of 911 nets took 1 h 44 min, as long
-       as the route of the whole chip, since the router's passes cover the
-       whole chip. ``make signoff`` from a clean clone: open, and the
+       as the route of the whole chip. The cause was in the ECO: every net
+       kept its global-route guides, so the router laid the whole chip
+       again (r11i: 1,087,919 guides). Since commit 9661e25 only the nets
+       that lost their wires have guides (r11k: 1,964 nets, 80,907
+       guides), but the route's passes take as long, as its first pass
+       checks every wire of the chip (``runs/r14.rst``). ``make signoff`` from a clean clone: open, and the
        chain does not yet fit in 5.5 hours.
    * - FP-5
      - Buses from the hub ran round the banks: on r6 a net into the bank

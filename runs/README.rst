@@ -247,12 +247,14 @@ Area is the standard-cell area.
    * - r13g: r10's tree, the clock trunk routed first on its empty-chip
        guides
      - 5bb2420
-     - global route (47 minutes)
-     - +0.594 (router's wires; first route -2.501)
-     - 0 (first route -45.2)
-     - -1.811 (flow SDC, both corners; video inputs lead)
+     - global route (47 minutes); its closing figures withdrawn (estimate
+       over 21,676 of 103,153 nets); detailed route stopped in its first
+       pass (DRT-1231, 75 pins without an access point)
+     - +0.594 withdrawn (first route -2.501)
+     - withdrawn (first route -45.2)
+     - withdrawn
      - 0
-     - not run
+     - not reached
      - 
    * - r11i: ECO round 1 on r10's route with the delay-cell fix
      - 90c5684
@@ -263,6 +265,35 @@ Area is the standard-cell area.
      - -0.186 (2 to 6 endpoints a corner); recovery -2.183 (shift)
      - 
      - 58 router markers; 130 antenna nets
+     - 
+   * - r11j: ECO on r10's route, only the nets without wires routed
+       (a scratch copy at three threads)
+     - 9661e25
+     - ECO route (1,896 nets, 79,805 guides), stopped by hand
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+   * - r11k: ECO on r10's route, only the nets without wires routed,
+       repair again after legalizing
+     - 6c679f8
+     - ECO round 1 (see ``runs/r14.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r14: r10's tree, the trunk's guides from the empty chip
+     - f0ed32d
+     - global route (38 minutes); detailed route (see ``runs/r14.rst``)
+     - -0.181 (router's wires)
+     - -0.696
+     - -3.025 (flow SDC, both corners)
+     - 0
+     - 
      - 
    * - r11h: r11e's round 1, second round
      - c12e061
@@ -294,6 +325,7 @@ Records:
 - r9: trunk tree, TopMetal1 at full capacity, critical nets kept short
 - r10: hold at its causes, the detailed route, the first ECO and the sign-off
 - r11: the ECO in rounds, on r10's detailed route; trials on the clock trunk's route
+- r14: the ECO routes only its own nets; the trunk's guides from the empty chip
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -208,6 +208,11 @@ trunk again.
 r13g: the trunk routed first (commit 5bb2420)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+*Withdrawn figures.* The global route's estimates below covered only
+21,676 of the chip's 103,153 nets, and the stage's hold repair put in no
+cell; the detailed route of this database stopped (DRT-1231). See
+``runs/r14.rst``. The text below is kept as it was written.
+
 Global route on r10's ``cts.odb`` at commit 5bb2420 (8 threads, 47
 minutes, beside r11i's ECO). The trunk's own route took 10 passes to 0
 violations. ``clkbuf_trunk_3_2``, the buffer after ``clk_trunk_3_1``,

@@ -1,0 +1,119 @@
+r14: the ECO routes only its own nets; the trunk's guides from the empty chip
+=============================================================================
+
+This record covers the runs after r11 (``runs/r11.rst``): r13g's
+detailed route, which stopped; two ECO trials on r10's detailed route
+(r11j, r11k); and r14, a global and detailed route of r10's clock tree
+with the trunk's guides taken from the empty chip. Figures are the
+flow's own unless a line names the sign-off. The flow's figures read the
+extraction as the sign-off reads it (capacitance times 1.12 at slow and
+0.88 at fast) with both corners loaded and the flow's SDC.
+
+r13g's detailed route stopped, and its global-route figures are withdrawn
+------------------------------------------------------------------------
+
+r13g (commit 5bb2420) had routed the 35 trunk nets in detail inside the
+global-route session, before the global route of the other nets. Its
+detailed route (``flow/route.tcl``, same commit) stopped in the first
+pass after 14 minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core.u_sample_window.slot_data\[6\]\[1\]$_DFFE_PP_/SCD does not have access point
+   ...
+   Error: route.tcl, 24 DRT-1231
+
+75 pins had no access point: 34 scan inputs (``SCD``), 19 ``A1``, 11
+``X`` (nine of them clock-tree leaf buffers) and 11 ``Y``. Seven of the
+75 cells lie under a trunk guide; none of the 75 moved between the trunk's
+route and the end of the stage, none is next to a diode, and none is on a
+net with a jumper. The cause was not found.
+
+Reading the stage's closing estimate showed why its figures cannot
+stand: ``route_global_est_slow.spef`` holds 21,676 nets, where r10's
+holds 103,153. With the detailed router run inside the global-route
+session, the global router's closing routes covered only the nets of its
+last incremental pass, and the rest were timed without wires. r13g's
+closing setup of +0.594 ns and its trunk buffer of 0.090 ns
+(``clkbuf_trunk_3_2``) were read on those partial wires and are
+withdrawn. Commit abef092 takes the trunk's first detailed route out of
+the stage again.
+
+The trunk's guides from the empty chip (commit f0ed32d)
+--------------------------------------------------------
+
+The stage now ends by writing its database, laying the trunk's nets alone
+on an otherwise empty copy of it in a session of its own
+(``flow/trunk_guides.tcl``, as before), and replacing only the trunk
+nets' guides in the database with those routes. The detailed router then
+lays the trunk along them. The guide file is parsed strictly: a line that
+is not a net name, a bracket or a box with a known layer stops the stage,
+as does a trunk net left out (seen on a file with a four-field box line).
+The stage's own estimates still read the trunk's first, congested routes.
+
+r14 (commit f0ed32d, r10's clock tree from commit 58ed68a): the global
+route took 38 minutes and ended as r10's did (setup -0.181 ns, TNS
+-0.696 ns, estimate over 103,153 nets). ``clk_trunk_3_1`` now has guides
+straight up Metal4 at x 1,073 um from y 1,649 to 2,181 um, with its
+branch east on Metal5 and TopMetal1, where r10's guides took it round the
+line buffer.
+
+The global route's hold repair puts in no cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r14's log, as r10's and r13g's:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 493 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  -3.509 | -138.080 | u_core.u_vid_in.beat_data[6]$_DFF_P_/D
+       final |       0 |       0 |            0 |    +0.1% |  -3.025 |  -31.497 | disp_data[1]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+No cell is resized or added; the change of hold TNS comes from the
+estimate being taken again, not from a repair. r11's record read the same
+lines as a repair that stopped early; that reading was wrong. Hold is
+repaired in the ECO on the extraction, where the same command puts cells
+in (81 in r11k's round). Why it adds nothing on the global route's
+estimates was not found.
+
+The ECO routed the whole chip (commit 9661e25)
+-----------------------------------------------
+
+r11i's ECO route read 1,087,919 guides (``DRT-0157``), and a scratch
+session on its database showed why: after the incremental global route,
+103,764 nets had guides, 101,824 of them nets that had kept their wires.
+The detailed router routes every net with guides, so the ECO laid the
+whole chip's tracks again (track assignment of 339,728 vertical wires, 1
+hour 44 minutes), on wires that its repair had not judged. The ECO now
+clears the guides of every net that keeps its wires before its route, and
+stops if fewer nets have guides than lost their wires.
+
+r11j (commit 9661e25, three threads, a scratch copy of the stage) showed
+the effect: 1,896 nets with guides (866 that lost their wires and 1,030
+that had guides and no wires after r10's route), 79,805 guides. It was
+stopped in its route to give its cores to r11k and r14.
+
+The repair again where its buffers stand (commit 6c679f8)
+----------------------------------------------------------
+
+r11i's repair judged its buffers where ``repair_design`` dropped them;
+613 were then put from over the banks onto rows and the legalizer moved
+the new cells by 88,317 um in all (690 um at most). The ECO now
+legalizes after the first setup repair, estimates again the nets of
+every cell that moved, repairs slew, capacitance and setup once more, and
+only then repairs hold and legalizes again.
+
+r11k (commit 6c679f8, 12 threads, on r10's detailed route): the first
+legalization put 508 buffers on rows and moved 634 cells (86,092 um in
+all, 690 um at most); on the nets estimated again the second repair found
+89 slew and 83 capacitance misses and put in 49 more buffers; the second
+legalization moved 303 cells (16,318 um). 1,507 cells were new, moved or
+changed, 877 nets lost their wires, and 1,964 nets were routed with
+80,907 guides.
+
+The route's first pass still reported 65,627 violations over the whole
+chip's 9.48 m of wire (r11i: 56,053), 46,520 of them shorts, and its
+passes took as long as r11i's (17, 10 and 8 minutes for the first three).
+So the time of the ECO's route does not come from the number of nets it
+routes; the router's first pass checks every wire of the chip.

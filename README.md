@@ -105,8 +105,8 @@ What r10 showed, and what is open:
   route to 8.73 ns. This is the next work, together with FP-4's 5.5-hour chain.
 - On r10 one trunk net of the bank 5/6 branch took 3 mm of wire for a
   526 um span, and the registers' spread is 0.965 ns at slow, against the
-  specification's 0.25 ns. The trunk is now routed first (r13g, to
-  global route); not yet carried through the detailed route.
+  specification's 0.25 ns. The trunk's guides now come from the empty
+  chip (r14); not yet carried through the ECO.
 - The antenna repair on the global route's guides left 414 nets for the
   detailed route's wires, and the ECO left 10.
 - The SRAM advance is over its window at banks 2 to 6, the line
@@ -132,12 +132,19 @@ the reset tree): the repair's new nets still come out long after routing,
 and that is the next work. Two
 global-route trials with the clock tree's inner nets on upper layers did
 not cure the trunk net's detour, and were taken back. On an empty chip
-the global router routes that net straight; the global-route stage now
-routes the 35 trunk nets in detail first, along their empty-chip guides,
-and the rest around them. On r10's tree (r13g) that gave the trunk buffer
-after the net 0.090 ns (1.030 ns on r10) and setup met at the end of
-global routing (+0.594 ns, r10 -0.181 ns). r13g has not been routed in
-detail yet.
+the global router routes that net straight. r13g routed the 35 trunk nets
+in detail inside the global-route session; its detailed route stopped on
+75 pins without an access point, and its global-route figures stood on
+wires for only 21,676 of 103,153 nets, so they are withdrawn
+(`runs/r14.rst`). The stage now replaces only the trunk's guides with
+their empty-chip routes (r14).
+
+r14 (`runs/r14.rst`) found that the ECO's route had laid the whole chip
+again, since every net kept its global-route guides; the ECO now routes
+only the nets that lost their wires, and repairs once more after
+legalizing its buffers where they stand. Its route still takes over an
+hour, as the router's passes check every wire of the chip. The global
+route's hold repair puts in no cell; hold is repaired in the ECO.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
