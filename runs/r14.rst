@@ -117,3 +117,43 @@ chip's 9.48 m of wire (r11i: 56,053), 46,520 of them shorts, and its
 passes took as long as r11i's (17, 10 and 8 minutes for the first three).
 So the time of the ECO's route does not come from the number of nets it
 routes; the router's first pass checks every wire of the chip.
+
+r11k's route did not converge in time. Its violations after each pass:
+
+.. code-block:: text
+
+   65,627  8,672  7,196  3,171  2,484  2,122  1,909  1,739  1,687  1,559  1,300  1,124
+
+(r11i, whose route could rip up any net: 56,053, 8,528, 6,789, 1,900,
+1,400, 1,224 after its first six passes, 58 after twenty.) The later
+passes grew longer, not shorter: 8, 16 and 20 minutes for passes 9 to
+11, partly beside r14's route. It was stopped by hand in its twelfth
+pass, two hours after its route began, so r11k has no extraction and no
+sign-off figure. The report after pass 10 (1,300 markers: 1,103 shorts,
+185 metal spacing, 11 cut spacing, 1 cut short) puts them where r10's and r11e's ECO
+routes left theirs: 442 of them between x 1,750 and 2,000 um and y 1,250
+and 2,500 um (the east of bank 3, the 10 um gap between banks 3 and 4,
+the south-east corner of bank 5), 227 of them against ``VDD`` and
+``VSS``. With the nets around them fixed, the new nets cannot be fitted
+there, and the router goes on trying.
+
+What this leaves: with every net re-routable the ECO changes wires that
+its repair judged (r11i); with only the changed nets re-routable it cannot
+finish its route in the crowded channel (r11k). Neither is an ECO that
+repairs a few hundred nets in minutes.
+
+Next
+----
+
+- The ECO's route: let each round route at most about eight passes and
+  give the next round the nets in the last route's markers (their wires
+  go, their guides come back), so that the fixed nets in the crowded
+  channel can move; or keep the repair's new cells out of the channel
+  between x 1,750 and 2,000 um, where every ECO route so far has left its
+  markers.
+- r14's detailed route (the trunk on its empty-chip guides) through the
+  ECO, and its clock report against r10's at the same stage.
+- The global route's hold repair, which puts in no cell.
+- The chain's time: the clock tree stage (61 minutes on r10) and the
+  ECO's route are the stages to cut for a clean-clone ``make signoff`` in
+  5.5 hours.
