@@ -142,9 +142,14 @@ their empty-chip routes (r14).
 r14 (`runs/r14.rst`) found that the ECO's route had laid the whole chip
 again, since every net kept its global-route guides; the ECO now routes
 only the nets that lost their wires, and repairs once more after
-legalizing its buffers where they stand. Its route still takes over an
-hour, as the router's passes check every wire of the chip. The global
-route's hold repair puts in no cell; hold is repaired in the ECO.
+legalizing its buffers where they stand. On r10's route that ECO (r11k)
+did not finish: with the other nets fixed, its route was still at 1,124
+violations after 11 passes and two hours, nearly all of them in the
+channel between banks 3, 4 and 5 where every ECO route so far has left
+its markers, and it was stopped, so r11k has no sign-off figure. The ECO
+now routes at most 8 passes a round and gives the next round the nets in
+the markers. The global route's hold repair puts in no cell; hold is
+repaired in the ECO.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
