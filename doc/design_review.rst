@@ -287,8 +287,12 @@ answers it.
        its closing figures stood on wires for 21,676 of 103,153 nets, so
        they are withdrawn (``runs/r14.rst``). The stage now replaces only
        the trunk's guides with its empty-chip routes (commit f0ed32d); on
-       r14 ``clk_trunk_3_1`` has guides straight up Metal4. Still open:
-       the trunk and the registers' spread after the detailed route.
+       r14 ``clk_trunk_3_1`` has guides straight up Metal4, and after the
+       detailed route the registers' clock spans 3.068 to 3.498 ns at
+       slow (spread 0.430 ns; r10's route 0.963 ns) and 1.286 to 1.446 ns
+       at fast (0.160 ns; r10 0.584 ns), by ``make clock-report`` on the
+       route's extraction. Still open: the spread at slow (at most
+       0.25 ns), and r14 through the ECO and the sign-off.
    * - FP-2
      - Hold cells from the tree stage, put in on placement estimates, sat
        on the worst setup paths at global route (r4 13, r5 8 of them).

@@ -58,6 +58,44 @@ straight up Metal4 at x 1,073 um from y 1,649 to 2,181 um, with its
 branch east on Metal5 and TopMetal1, where r10's guides took it round the
 line buffer.
 
+r14's detailed route (``flow/route.tcl`` of commit f0ed32d, 12 threads):
+2 hours 26 minutes beside r11k's ECO, 15 minutes of it held back for
+r11k; 20 passes, the violations falling as r10's did (75,434, 29,882,
+29,310, 2,622, 949, ... 6), 6 router markers left (r10: 1), 419 antenna
+nets (r10: 414). ``make clock-report`` on the route's extraction, against
+r10's route at the same stage (both before any ECO; the report reads
+``route.odb`` with ``route_max.spef`` and ``route_min.spef`` through
+links named as the final files):
+
+.. code-block:: text
+
+                          r10 route              r14 route
+   registers, slow        3.181 to 4.145 ns      3.068 to 3.498 ns     (1st to 99th percentile)
+   spread, slow           0.963 ns               0.430 ns
+   registers, fast        1.298 to 1.883 ns      1.286 to 1.446 ns
+   spread, fast           0.584 ns               0.160 ns
+   latest register, slow  4.162 ns               3.508 ns
+
+The straight trunk takes the late tap's registers back to the others:
+the spread at fast is inside the specification's 0.25 ns, at slow it is
+0.430 ns against 0.25 ns. The SRAM advance at slow: banks 0, 1, 5 and 7
+at 1.132 to 1.183 ns (inside 1.0 to 1.2 ns), banks 2, 3, 4 and 6 at
+1.234 to 1.407 ns, the line buffer 1.399 ns and the sine table 1.682 ns.
+
+The route's timing on its extraction (flow SDC, both corners):
+
+.. code-block:: text
+
+   r10 route   setup -2.405 ns  tns -39.005 ns  hold 6 endpoints worst -0.256 ns  slew 409  cap 196
+   r14 route   setup -3.357 ns  tns -42.528 ns  hold 9 endpoints worst -0.275 ns  slew 408  cap 196
+
+Setup is worse at this stage, mostly for a reason that is not the clock: r14's
+worst path (``u_blk_merge.upd_valid[0]`` to ``u_xbar.req_data[391]``,
+-3.357 ns) spends 4.373 ns in one ``sg13g2_o21ai_1`` that drives a long
+routed wire, an electrical miss of the kind that the ECO repairs. Its
+launch clock arrives at 3.317 ns and its capture clock at 2.904 ns, so
+0.413 ns of the miss is skew between tap 2 and tap 3's local tree.
+
 The global route's hold repair puts in no cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

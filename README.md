@@ -43,7 +43,7 @@ placement linked in (`--only size,equiv`, commit 1169185). See
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
 | Planned size | 64,000 cells, 96,000 at most | size check PASS (68,157 cells without buffers and ties) | r10, sign-off (`--only size,equiv`) |
 | Utilization of the core left by notch, macros, halos | 53% at the start | 54.4% at placement; 68.1% routed (`make check-layout`) | place-5; r10 |
-| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.175 to 4.140 ns at slow (median 3.407), spread 0.965 ns; 1.297 to 1.880 ns at fast, spread 0.582 ns | r10, `make clock-report` |
+| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.175 to 4.140 ns at slow (median 3.407), spread 0.965 ns; 1.297 to 1.880 ns at fast, spread 0.582 ns. With the trunk on its empty-chip guides, after the detailed route and before the ECO: 3.068 to 3.498 ns at slow, spread 0.430 ns; 1.286 to 1.446 ns at fast, spread 0.160 ns (r10's route at the same stage: 0.963 and 0.584 ns) | r10, `make clock-report`; r14 route stage (commit f0ed32d), `make clock-report` on the route's extraction |
 | Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow, 8 sinks a leaf | banks 0, 1 and 7 1.117 to 1.174 ns; banks 5, 2, 3 and 4 1.205 to 1.353 ns; bank 6 2.292 ns; line buffer 1.574 and sine table 1.912 ns; port skew in shift mode 1.579 ns at `spi_miso` (at most 1.2) | r10, `make clock-report` and sign-off clocks check |
 | Routing | no marker, no overflow | 63 shorts (190 short markers on Metal4, Metal5 and TopMetal1), mostly to the supply straps, and 25 spacing markers over bank 5, left by the ECO's route (the detailed route before it: 1 router marker); 8.99 m of wire | r10, sign-off |
 | Static IR drop | 3% per rail | ir check PASS (VDD and VSS, fed at the eight pad pairs); power check PASS | r10, sign-off |
