@@ -276,24 +276,26 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r14: r10's tree, the trunk's guides from the empty chip
+     - f0ed32d
+     - global route (38 minutes, -0.181 ns, TNS -0.696 ns); detailed
+       route (2 h 26 min beside r11k); register clock spread 0.430 ns
+       slow, 0.160 ns fast
+     - -3.357 (route's extraction)
+     - -42.5
+     - -0.275 (9 endpoints)
+     - 0
+     - 6 router markers; 419 antenna nets
+     - 
    * - r11k: ECO on r10's route, only the nets without wires routed,
        repair again after legalizing
      - 6c679f8
-     - ECO round 1 (see ``runs/r14.rst``)
+     - ECO route stopped in its twelfth pass (1,124 violations after 11)
      - 
      - 
      - 
      - 
-     - 
-     - 
-   * - r14: r10's tree, the trunk's guides from the empty chip
-     - f0ed32d
-     - global route (38 minutes); detailed route (see ``runs/r14.rst``)
-     - -0.181 (router's wires)
-     - -0.696
-     - -3.025 (flow SDC, both corners)
-     - 0
-     - 
+     - not reached
      - 
    * - r11h: r11e's round 1, second round
      - c12e061
