@@ -180,6 +180,21 @@ its repair judged (r11i); with only the changed nets re-routable it cannot
 finish its route in the crowded channel (r11k). Neither is an ECO that
 repairs a few hundred nets in minutes.
 
+r14's ECO (commit d7e881e, one round, 12 threads)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On r14's detailed route: 753 diodes on the 419 antenna nets; the first
+repair found 287 slew, 420 capacitance and 46 fanout misses and put in 508
+buffers in 643 nets; the first legalization put 511 buffers on rows and
+moved 641 cells (88,322 um in all, 652 um at most); on the nets estimated
+again the second repair found 92 slew and 77 capacitance misses and put
+in 47 buffers; the hold repair started from 127 endpoints under its
+0.1 ns margin (worst -0.275 ns, TNS -0.609 ns) and ended at +0.100 ns
+with 2 delay cells; the second legalization moved 256 cells (16,386 um).
+1,539 cells were new, moved or changed, 864 nets lost their wires, and
+1,942 nets went to the route. Its route was in its first pass, 20 minutes
+in, when this record was written; the round has no extraction here yet.
+
 Next
 ----
 
