@@ -149,7 +149,11 @@ channel between banks 3, 4 and 5 where every ECO route so far has left
 its markers, and it was stopped, so r11k has no sign-off figure. The ECO
 now routes at most 8 passes a round and gives the next round the nets in
 the markers. The global route's hold repair puts in no cell; hold is
-repaired in the ECO.
+repaired in the ECO. r14's detailed route, with the trunk on its
+empty-chip guides, halves the registers' clock spread (0.430 ns at slow
+and 0.160 ns at fast, against r10's route 0.963 and 0.584 ns); its ECO
+round was still routing when this was written, so r14 has no sign-off
+figure yet.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
