@@ -287,6 +287,15 @@ Area is the standard-cell area.
      - 0
      - 6 router markers; 419 antenna nets
      - 
+   * - r14 ECO, round 1 (eight passes)
+     - d7e881e
+     - ECO round 1 (2 h); not signed off
+     - -7.447 (flow, round's extraction)
+     - -73.8
+     - -0.026 (2 endpoints)
+     - 
+     - 1,759 router markers; 95 antenna nets; 390 slew, 99 capacitance
+     - 
    * - r11k: ECO on r10's route, only the nets without wires routed,
        repair again after legalizing
      - 6c679f8

@@ -192,8 +192,21 @@ in 47 buffers; the hold repair started from 127 endpoints under its
 0.1 ns margin (worst -0.275 ns, TNS -0.609 ns) and ended at +0.100 ns
 with 2 delay cells; the second legalization moved 256 cells (16,386 um).
 1,539 cells were new, moved or changed, 864 nets lost their wires, and
-1,942 nets went to the route. Its route was in its first pass, 20 minutes
-in, when this record was written; the round has no extraction here yet.
+1,942 nets went to the route. The round took 2 hours (05:27 to 07:27
+UTC), the route 1 h 15 min of it; its eight passes left 64,824, 8,814,
+7,167, 3,250, 2,573, 2,233, 2,032, 1,884 and 1,759 violations.
+
+.. code-block:: text
+
+   detailed route  setup -3.357 ns  tns -42.528 ns  hold 9 endpoints worst -0.275 ns  slew 408  cap 196  antenna nets 419  router markers    6
+   round 1         setup -7.447 ns  tns -73.768 ns  hold 2 endpoints worst -0.026 ns  slew 390  cap  99  antenna nets  95  router markers 1759
+
+Hold, capacitance and antennas came down; setup went the wrong way. The
+worst path (``u_xbar.upd_stall`` to ``g_lane[1].u_lane.out_data[26]``,
+-7.447 ns) spends 8.119 ns in one ``sg13g2_nor3_2``, whose net is among
+those that the unfinished route left long. With 1,759 markers the round
+is not a layout to sign off; the next round would take the nets in them.
+The sign-off's checks were not run on it.
 
 Next
 ----

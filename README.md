@@ -151,9 +151,12 @@ now routes at most 8 passes a round and gives the next round the nets in
 the markers. The global route's hold repair puts in no cell; hold is
 repaired in the ECO. r14's detailed route, with the trunk on its
 empty-chip guides, halves the registers' clock spread (0.430 ns at slow
-and 0.160 ns at fast, against r10's route 0.963 and 0.584 ns); its ECO
-round was still routing when this was written, so r14 has no sign-off
-figure yet.
+and 0.160 ns at fast, against r10's route 0.963 and 0.584 ns). Its ECO
+round (8 passes) took capacitance misses from 196 to 99, antenna nets
+from 419 to 95 and hold to -0.026 ns on 2 endpoints, but left 1,759
+router markers in the crowded channel and setup at -7.447 ns on a net
+left long, so r14 has no sign-off figure and r10 stays the last
+signed-off layout.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
