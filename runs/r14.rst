@@ -223,3 +223,7 @@ Next
 - The chain's time: the clock tree stage (61 minutes on r10) and the
   ECO's route are the stages to cut for a clean-clone ``make signoff`` in
   5.5 hours.
+
+``runs/r14.png`` is r14's layout after its ECO round, drawn by
+``flow/image.py`` from the ECO stage's ``final.def`` (generated; not a
+signed-off layout).
