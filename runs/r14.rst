@@ -224,6 +224,31 @@ Next
   ECO's route are the stages to cut for a clean-clone ``make signoff`` in
   5.5 hours.
 
+The sign-off's slack, electrical, antenna, clocks and placement checks on
+the round's database (``signoff run signoff/psc_chip.toml -D
+flow=build/r14 --only slack,electrical,antenna,clocks,routing,placement
+-j 8``, commit d7e881e; the routing check had not finished when this was
+written):
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -7.447 ns ... 74 of 26447 endpoints miss, by 73.77 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.019881 ns ... vid_data[1] to u_core.u_vid_in.beat_data[1]$_DFF_P_/D; 1 of 26436 endpoints miss
+   OPEN  electrical   7 of 19 items passed
+         slew 372, 148 and 68 pins over at slow, typical and fast; capacitance 81, 67 and 55
+   OPEN  antenna      95 nets
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row psc_chip:clocks: remove the row
+   PASS  placement    3 of 3 items passed
+
+Against r10's sign-off: hold is met everywhere but one shift-mode input
+at fast (r10: 2 to 12 endpoints a corner, to -0.180 ns), and every clock
+item passes, the shift mode's port skew at ``spi_miso`` among them (r10:
+1.579 ns against 1.2 ns), so the pending row for the clocks check is
+removed. Setup, slew and capacitance are worse than r10's, on the nets
+that the unfinished route left long.
+
 ``runs/r14.png`` is r14's layout after its ECO round, drawn by
 ``flow/image.py`` from the ECO stage's ``final.def`` (generated; not a
 signed-off layout).

@@ -155,8 +155,14 @@ and 0.160 ns at fast, against r10's route 0.963 and 0.584 ns). Its ECO
 round (8 passes) took capacitance misses from 196 to 99, antenna nets
 from 419 to 95 and hold to -0.026 ns on 2 endpoints, but left 1,759
 router markers in the crowded channel and setup at -7.447 ns on a net
-left long, so r14 has no sign-off figure and r10 stays the last
-signed-off layout.
+left long. The sign-off's slack, electrical, antenna, clocks and
+placement checks on it (`runs/r14.rst`): setup -7.447 ns on 74
+endpoints at slow; hold met everywhere but one shift-mode input at fast
+(-0.020 ns); 372 slew and 81 capacitance misses at slow; 95 antenna
+nets; every clock item passes, the shift mode's port skew among them, so
+the pending row for the clocks check is removed; placement passes.
+r14 has no whole sign-off run, so r10 stays the last signed-off layout
+in the table above.
 
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
