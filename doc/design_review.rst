@@ -311,7 +311,10 @@ answers it.
        in no cell at all (r10, r13g and r14: ``RSZ-0064`` with 0 cells
        resized or added; the fall of hold TNS there comes from the
        estimate being taken again), so hold is in fact repaired only in
-       the ECO, on the extraction (81 cells in r11k's round). Signed off on r10 after the ECO:
+       the ECO, on the extraction (81 cells in r11k's round). r14's ECO
+       round under the sign-off's slack check: hold met at every corner
+       in both modes but one shift-mode input at fast (-0.020 ns,
+       ``vid_data[1]``); still open. Signed off on r10 after the ECO:
        hold -0.180, -0.141 and -0.156 ns on 2, 3 and 11 endpoints (slow,
        typical, fast; r3 -0.47 to -0.51 ns on 7 to 42), still open.
    * - FP-3
@@ -381,6 +384,9 @@ answers it.
        delay cells as fanout buffers (-7.979 ns) and was fixed, and the
        second stopped on the router's misreading of wires that the
        in-session extraction had rewritten (fixed, ``runs/r11.rst``).
+       r14's ECO round, whose route ended at 1,759 markers after its
+       eight passes: 372 slew and 81 capacitance misses at slow under the
+       sign-off (``runs/r14.rst``); still open.
    * - FP-7
      - Removal at ``spi_cs_n`` -0.30 to -0.44 ns on r3.
      - minor
