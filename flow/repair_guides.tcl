@@ -111,9 +111,9 @@ proc cells_onto_rows {} {
 # at minimum spacing to both neighbours carries about 0.26 fF/um, against
 # 0.17 fF/um in the layer values, as in the crowded channels between the
 # banks; at 30 to 50% of the tracks taken, about 0.21 fF/um. The layers'
-# capacitance is therefore taken times k (the extraction against the
-# layer values, 1.2 from that reckoning until a routed chip measures it)
-# and times the sign-off's corner factor.
+# capacitance was therefore taken times k (1.2 from that reckoning) and
+# times the sign-off's corner factor, until a routed chip measured it:
+# the routed layers now take r14's measured values per corner (below).
 #
 # TopMetal1 has no layer value in setRC.tcl, and report_layer_rc gives it
 # 0 resistance and 0 capacitance: the vertical routes that cross the
@@ -140,10 +140,35 @@ proc wire_rc_for_corners {k} {
     dict set layers TopMetal1 [list [expr {[$top getResistance] / $width / 1000.0}] \
       [expr {[$top getCapacitance] * $width + 2 * [$top getEdgeCapacitance]}]]
   }
+  # Capacitance per layer and corner as r14's routed chip measured it
+  # (its extraction as the sign-off reads it, route_max and route_min,
+  # against each net's wire per layer in route.odb; nets over 200 um with
+  # over 70% of their wire on one layer). The platform's values hold for
+  # Metal2 to Metal4 within 20%, but give Metal5 0.086 fF/um where r14's
+  # Metal5 nets carried 0.25 fF/um at slow (median of 1,370): the long
+  # nets that the global router takes east-west on Metal5 round the banks
+  # were estimated at under half their load, and r14's worst path ran
+  # through one (an o21ai_1 on 1.5 mm, 0.207 pF estimated, 0.372 pF
+  # extracted, 4.373 ns). Slow takes the upper quartile, for setup and
+  # slew, fast the lower one, for hold; in fF/um. k now scales only the
+  # placement estimates below and layers without a measured value.
+  set measured {
+    Metal2    {0.199 0.113}
+    Metal3    {0.232 0.138}
+    Metal4    {0.248 0.140}
+    Metal5    {0.265 0.156}
+    TopMetal1 {0.200 0.099}
+  }
   dict for {layer values} $layers {
     lassign $values res cap
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $k * $factor}] -corner $corner
+    if {[dict exists $measured $layer]} {
+      lassign [dict get $measured $layer] slow fast
+      set caps [list slow [expr {$slow * 1e-3}] fast [expr {$fast * 1e-3}]]
+    } else {
+      set caps [list slow [expr {$cap * $k * 1.12}] fast [expr {$cap * $k * 0.88}]]
+    }
+    foreach {corner value} $caps {
+      set_layer_rc -layer $layer -resistance $res -capacitance $value -corner $corner
     }
   }
 
