@@ -298,6 +298,16 @@ proc repair_on_guides {reports prefix setup_margin hold_margin} {
   # the extraction, and setup_groups lists the hold cells on each failing
   # group's worst path.
   puts "scan enable delay cells: [scan_enable_delay $hold_margin]"
+  # With both corners loaded, the display outputs' clock (generated at
+  # its port) takes the slow corner's latency at the fast one too, and the
+  # outputs read hold misses of over 3 ns that the sign-off, one corner at
+  # a time, does not see. The hold repair stops on them at once: on r10,
+  # r13g and r14 it put in no cell at all (RSZ-0064). On r14's globally
+  # routed database, with them left out, it put in 51 hold buffers and
+  # reached +0.050 ns (a trial in a session of its own). For this session
+  # only, as in the ECO (flow/eco_incr.tcl); the sign-off's constraints
+  # are unchanged and time these outputs one corner at a time.
+  set_false_path -hold -to [get_ports {disp_data[*] disp_valid disp_line_start disp_frame_start}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1
   puts "removal delay cells: [removal_delay_cells $prefix 0.1]"
   # The incremental mode legalizes the buffers it adds, but not the cells
