@@ -317,6 +317,15 @@ answers it.
        ``vid_data[1]``); still open. Signed off on r10 after the ECO:
        hold -0.180, -0.141 and -0.156 ns on 2, 3 and 11 endpoints (slow,
        typical, fast; r3 -0.47 to -0.51 ns on 7 to 42), still open.
+       Cause of the global route's empty repair: the display outputs'
+       two-corner hold reading (-3.460 ns at ``disp_data[1]`` on r14's
+       global route). Left out for the flow's session (commit 746beb1),
+       the repair put in 51 hold buffers on r14's database in a trial
+       (+0.050 ns) and 10 on r15 (+0.051 ns). r16's route under the
+       sign-off before its ECO: hold -2.947 ns in shift at
+       ``vid_data[0]`` and -0.802 ns in func at ``scan_in[0]``; after
+       its ECO round -0.508 ns on 2 endpoints in the flow's reading
+       (``runs/r15.rst``); still open.
    * - FP-3
      - The antenna round after the detailed route (r4) put in 998 diodes
        and made the router take the whole chip again for over 2 hours.
@@ -369,6 +378,15 @@ answers it.
        after the ECO: setup -1.693 ns at slow on 41 endpoints (TNS
        -26.3 ns; r3 -5.610 ns on 485, TNS -376 ns), typical and fast met.
        Still open: the worst paths run through the ECO's new buffers.
+       r16 (``runs/r15.rst``): the estimate on the guides gave Metal5
+       0.086 fF/um where r14's extraction measured 0.25, so detoured
+       Metal5 nets stayed behind small drivers; with each layer's
+       capacitance as measured (commit 46a0228), r16's route under the
+       sign-off read -0.257 ns on 3 endpoints (TNS -0.421 ns; r14's
+       route -3.357 ns). About 400 nets between the bottom channel and
+       the bank 5/6 channel still go round by the west street
+       (``scripts/route_detours.py``), while TopMetal1 over banks 3 and
+       5 carries 32 to 46 nets of about 290 tracks; cause open.
    * - FP-6
      - 1,236 slew and 461 capacitance misses on r3, and the ECO on the
        extraction had never reached the sign-off.
@@ -386,7 +404,10 @@ answers it.
        in-session extraction had rewritten (fixed, ``runs/r11.rst``).
        r14's ECO round, whose route ended at 1,759 markers after its
        eight passes: 372 slew and 81 capacitance misses at slow under the
-       sign-off (``runs/r14.rst``); still open.
+       sign-off (``runs/r14.rst``); still open. r16's route under the
+       sign-off: 202 slew and 72 capacitance misses at slow; its ECO
+       round: 102 and 39 in the flow's reading, with 777 router markers
+       left (``runs/r15.rst``); still open.
    * - FP-7
      - Removal at ``spi_cs_n`` -0.30 to -0.44 ns on r3.
      - minor

@@ -296,6 +296,36 @@ Area is the standard-cell area.
      - 
      - 1,759 router markers; 95 antenna nets; 390 slew, 99 capacitance
      - 
+   * - r16: r14's tree, wire load per layer measured on r14's route
+     - 46a0228
+     - global route (56 min, -1.099 ns, TNS -2.941 ns); detailed route
+       (2 h 50 min, 21 passes); sign-off's slack, electrical, antenna
+       and clocks checks on the route stage
+     - -0.257 (sign-off, 3 endpoints)
+     - -0.421 (sign-off)
+     - -2.947 (shift, vid_data[0]); not yet repaired
+     - 0
+     - 1 router marker; 378 antenna nets; 202 slew, 72 capacitance
+     - 
+   * - r16 ECO, round 1 (eight passes)
+     - 46a0228
+     - ECO round 1 (1 h 09 min)
+     - +0.145 (flow, round's extraction)
+     - 0
+     - -0.508 (2 endpoints)
+     - 
+     - 777 router markers; 37 antenna nets; 102 slew, 39 capacitance
+     - 
+   * - r15: new chain at the present flow, to the global route
+     - a40d9db (to the tree), 746beb1
+     - global route (76 min beside r16's route): -2.202 ns, TNS
+       -29.44 ns, 91 removal delay cells; not routed
+     - -2.202 (global route)
+     - -29.44
+     - +0.051 at the repair
+     - 0
+     - not reached
+     - 
    * - r11k: ECO on r10's route, only the nets without wires routed,
        repair again after legalizing
      - 6c679f8
@@ -337,6 +367,7 @@ Records:
 - r10: hold at its causes, the detailed route, the first ECO and the sign-off
 - r11: the ECO in rounds, on r10's detailed route; trials on the clock trunk's route
 - r14: the ECO routes only its own nets; the trunk's guides from the empty chip
+- r15 and r16: the estimates' wire load measured on a routed chip
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -164,6 +164,28 @@ the pending row for the clocks check is removed; placement passes.
 r14 has no whole sign-off run, so r10 stays the last signed-off layout
 in the table above.
 
+r16 (`runs/r15.rst`, commit 46a0228) found why r14's route lost 3 ns
+against its global route: the estimate on the global router's wires
+gave Metal5 under half the capacitance that r14's extraction measured
+(0.086 against 0.25 fF/um), so long Metal5 detours stayed behind small
+drivers. With each layer's capacitance as measured, r16's global route
+read -1.099 ns (TNS -2.941 ns) and its detailed route, under the
+sign-off's slack check, -0.257 ns on 3 endpoints (TNS -0.421 ns), against
+r14's route -3.357 ns and r10's signed-off -1.693 ns; 202 slew and 72
+capacitance misses at slow, 378 antenna nets and the hold misses before
+the ECO (worst -2.947 ns in shift at `vid_data[0]`); every clock item
+passes. Its ECO round took setup to +0.145 ns in the flow's reading,
+hold to -0.508 ns on 2 endpoints, antenna nets to 37 and slew misses to
+102, but left 777 router markers after eight passes: not yet a layout
+to sign off. The global route's hold repair now runs (the display
+outputs' two-corner reading stopped it; commit 746beb1). r15, a new
+chain from synthesis at the present flow, had every SRAM's clock advance
+inside 1.0 to 1.2 ns at the tree stage, but ended its global route at
+-2.202 ns with 91 removal delay cells at the SPI reset pins and was not
+routed. About 400 nets still run round by the west street between the
+bottom channel and the bank 5/6 channel while TopMetal1 over banks 3 and
+5 carries 32 to 46 (`scripts/route_detours.py`); the cause is open.
+
 Closed:
 - full-size RTL of every unit, the reference model and the chip bench;
   bench, coverage and mutants pass under the sign-off command (bench 13
