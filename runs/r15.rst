@@ -183,7 +183,25 @@ state, from ``reports/eco_rounds.txt``:
 Setup is met after the round in the flow's reading; the route left 777
 markers after its eight passes, so the round's wires are not final.
 
-.. r16-eco-signoff
+The sign-off's slack, electrical and antenna checks on the round's
+result (``signoff run signoff/psc_chip.toml -D flow=build/r16 --only
+slack,electrical,antenna -j 4``, 9 minutes), read on wires that still
+hold the route's 777 markers:
+
+.. code-block:: text
+
+   setup              met in both modes at every corner
+   hold func          fast -0.062 ns on 1 endpoint (scan_in[2]); slow and typical met
+   hold shift         -0.508 / -0.453 / -0.420 ns (slow / typical / fast),
+                      1 or 2 endpoints, vid_data[0] to u_vid_in.beat_data[0]
+   slew               84 pins at slow (worst 3.756 ns at two of the
+                      round's diodes, against 2.507 ns), 42 typical, 20 fast
+   capacitance        21 pins at slow (worst 416.5 fF against 300 fF), 6
+                      typical, 4 fast
+   antenna            37 nets (worst ratio 419.8 against 200, Metal5)
+
+35 of the 39 slack items pass, against 32 on the route stage and on r10
+after its ECO.
 
 Open
 ----

@@ -177,7 +177,11 @@ the ECO (worst -2.947 ns in shift at `vid_data[0]`); every clock item
 passes. Its ECO round took setup to +0.145 ns in the flow's reading,
 hold to -0.508 ns on 2 endpoints, antenna nets to 37 and slew misses to
 102, but left 777 router markers after eight passes: not yet a layout
-to sign off. The global route's hold repair now runs (the display
+to sign off. The sign-off's slack, electrical and antenna checks on that
+round, read on the wires with their markers: setup met in both modes at
+every corner; hold -0.062 ns on 1 func endpoint at fast and -0.508 ns
+in shift at `vid_data[0]`; 84 slew and 21 capacitance misses at slow;
+37 antenna nets. The global route's hold repair now runs (the display
 outputs' two-corner reading stopped it; commit 746beb1). r15, a new
 chain from synthesis at the present flow, had every SRAM's clock advance
 inside 1.0 to 1.2 ns at the tree stage, but ended its global route at
