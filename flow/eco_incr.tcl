@@ -13,6 +13,10 @@ set reports $out/reports
 # writes the final files when N has reached the cap.
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
+# ECO_DR_ITERS caps the detailed-route passes of a round (16 unless set).
+# On r18's first round, passes 0 to 9 took 24 minutes (32,494 violations
+# to 874) and passes 10 to 16 took 2 h 26 min (874 to 657).
+set dr_iters [expr {[info exists ::env(ECO_DR_ITERS)] ? $::env(ECO_DR_ITERS) : 16}]
 read_db [expr {$resume ? "$out/eco_round_$resume.odb" : "$out/route.odb"}]
 source flow/setup.tcl
 # Pinned, like every stage, so that it repeats exactly. 12 threads: the
@@ -659,7 +663,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   }
   write_db $out/eco_placed_$round.odb
 
-  # Passes 0 to 16 at most in a round. With only the changed nets routable, r11k's
+  # Passes 0 to 16 at most in a round (ECO_DR_ITERS). With only the changed nets routable, r11k's
   # route fell from 65,627 violations to 1,124 in 11 passes, its passes
   # 9 to 11 taking 8, 16 and 20 minutes, nearly all of them in the
   # channel between banks 3, 4 and 5 against nets that it could not move,
@@ -671,7 +675,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   # this route's markers as well, so that those nets get guides and can
   # move.
   set drc_report $reports/eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1 -droute_end_iter 16
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1 -droute_end_iter $dr_iters
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

@@ -140,10 +140,51 @@ write_db $out/route_global_first.odb
 
 # Repair on the routed wires (flow/repair_guides.tcl)
 repair_on_guides $reports route 0.05 0.05
+
+# Antennas once more, on the repaired route, with diodes only. The repair
+# above routes the whole chip again and puts buffers at the ends of long
+# wires, and the first repair's work does not reach those: on r18, 341 of
+# the 354 nets over the ratio after the detailed route were nets of the
+# first route, most of them now driving a buffer that the repair had put
+# in (net24713 at 1,812.7 on Metal5 into fanout30852 and fanout30853,
+# sg13g2_buf_2 and sg13g2_buf_1), and the ECO after the detailed route
+# then routed 1,110 nets again. Diodes change no route, so the timing
+# repair's routes stay; the jumpers of r4's repair at this point sent
+# nets round banks 4 and 5 (below).
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -diode_only
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/route_global_diodes.txt
+report_tns -digits 3 >> $reports/route_global_diodes.txt
+
+# The diode pass routes its nets again, and in the full chip some of them
+# come back long: on r19 the stage ended at -1.982 ns (TNS -10.09 ns, 15
+# endpoints of u_lane.out_data), where r18, without the pass, ended at
+# -0.734 ns. The worst path ran through the net of an sg13g2_nor3_2 at
+# (838, 1429) um whose one load stands at (1171, 1293) um: 1,670 um of
+# guides, west to x = 533 um and back. One more setup and hold repair in
+# an incremental session takes such nets; on r19's database it went from
+# -1.748 to +0.088 ns (TNS 0, hold +0.050 ns) with 14 buffers, 17 cells
+# sized up and 16 hold cells, and a diode pass after it found 5 nets
+# (a trial in a session of its own, not committed). The diodes leave
+# their nets marked changed in the estimator, which only an estimate on
+# placement clears; the repair would stop on them (EST-0104, r19's first
+# start), so the placement estimate comes first.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0.05
+# The display outputs as in repair_on_guides (flow/repair_guides.tcl)
+set_false_path -hold -to [get_ports {disp_data[*] disp_valid disp_line_start disp_frame_start}]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+detailed_placement -max_displacement {500 100}
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -diode_only
+estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/route_global_setup.txt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/route_global_hold.txt
 
-# No antenna repair on the router's wires. On r4 it inserted 461 jumpers
+# No other antenna repair on the router's wires. On r4 it inserted 461 jumpers
 # and 908 diodes after the timing repair, and the nets it took again came
 # back round banks 4 and 5: setup went from -1.298 to -11.534 ns (a
 # sg13g2_buf_8 on 2.3 pF, nine diodes on its net). The round after
