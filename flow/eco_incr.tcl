@@ -4,19 +4,24 @@
 # (clean nets keep their wires), and extracts the result; the next round
 # starts from that extraction. The rounds end when the router leaves no
 # marker and the extraction shows no antenna, slew, capacitance, setup or
-# hold miss, or after three. Writes eco.odb and the final files.
+# hold miss, or after two. Writes eco.odb and the final files.
 set out $::env(FLOW_OUT)
 set reports $out/reports
-# ECO_ROUNDS caps the rounds (3 unless set). ECO_RESUME=N starts from the
+# ECO_ROUNDS caps the rounds (2 unless set). ECO_RESUME=N starts from the
 # database and extraction that round N wrote (eco_round_N.odb,
 # eco_N_max.spef, eco_N_min.spef) and goes on with round N + 1, or only
 # writes the final files when N has reached the cap.
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# On r19, rounds 1 and 2 of 10 passes took 42 and 43 minutes and left 451
+# and 109 router markers; a third round of up to 16 passes, tried on a
+# copy, left 30 markers in 45 minutes more and changed no slew or
+# capacitance figure. Two rounds keep a make signoff from a clean clone
+# to about five and a half hours.
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
-# ECO_DR_ITERS caps the detailed-route passes of a round (16 unless set).
+# ECO_DR_ITERS caps the detailed-route passes of a round (10 unless set).
 # On r18's first round, passes 0 to 9 took 24 minutes (32,494 violations
 # to 874) and passes 10 to 16 took 2 h 26 min (874 to 657).
-set dr_iters [expr {[info exists ::env(ECO_DR_ITERS)] ? $::env(ECO_DR_ITERS) : 16}]
+set dr_iters [expr {[info exists ::env(ECO_DR_ITERS)] ? $::env(ECO_DR_ITERS) : 10}]
 read_db [expr {$resume ? "$out/eco_round_$resume.odb" : "$out/route.odb"}]
 source flow/setup.tcl
 # Pinned, like every stage, so that it repeats exactly. 12 threads: the
@@ -663,7 +668,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   }
   write_db $out/eco_placed_$round.odb
 
-  # Passes 0 to 16 at most in a round (ECO_DR_ITERS). With only the changed nets routable, r11k's
+  # At most ECO_DR_ITERS passes in a round. With only the changed nets routable, r11k's
   # route fell from 65,627 violations to 1,124 in 11 passes, its passes
   # 9 to 11 taking 8, 16 and 20 minutes, nearly all of them in the
   # channel between banks 3, 4 and 5 against nets that it could not move,
