@@ -298,6 +298,15 @@ answers it.
        slow (banks 0, 1, 5 and 7 in the window). The spread at slow and
        the advance of banks 2, 3, 4, 6, the line buffer and the sine
        table stay open.
+       r19, the present chain from an empty build folder (``runs/r19.rst``,
+       ``make clock-report`` after its second ECO round): 3.082 to
+       3.471 ns at slow, 1st to 99th percentile 0.361 ns; 1.266 to
+       1.461 ns at fast, 0.181 ns; SRAM advance at slow 1.115 to 1.211 ns
+       for banks 0 to 4 and 7 (3, 4 and 7 just over 1.2 ns), bank 5
+       0.673 ns, bank 6 0.822 ns, line buffer 1.348 ns, sine table
+       1.788 ns. The sign-off's clocks check passes (port skew, tree
+       slew). Still open: the spread at slow and the advance of banks 3,
+       4, 5, 6, 7, the line buffer and the sine table.
    * - FP-2
      - Hold cells from the tree stage, put in on placement estimates, sat
        on the worst setup paths at global route (r4 13, r5 8 of them).
@@ -334,6 +343,12 @@ answers it.
        (``runs/r16.rst``): hold -0.067 ns in func at fast (1 endpoint,
        ``scan_in[2]``) and -0.108 ns in shift at fast (2 endpoints,
        ``vid_data[0]``), met elsewhere; still open.
+       r19 (``runs/r19.rst``): the global route ends with one more
+       incremental hold repair on its own wires (5 hold buffers, hold
+       +0.050 ns), and the ECO's rounds repair on the extraction. Sign-off
+       after round 2: hold met in both modes at every corner, worst
+       +0.080 ns at fast (``scan_in[0]``), so the slack check passes on
+       every item. Fixed by r19 at commit c0245b2.
    * - FP-3
      - The antenna round after the detailed route (r4) put in 998 diodes
        and made the router take the whole chip again for over 2 hours.
@@ -353,6 +368,12 @@ answers it.
        7 after round 2 at the sign-off (worst ratio 220.9 against 200),
        3 after round 3 in the flow's reading (``runs/r16.rst``); still
        open.
+       r19 (commit c0245b2, ``runs/r19.rst``): a diode-only pass on the
+       repaired global route and a last one after the incremental repair
+       take r18's 354 nets after the detailed route to 76; ECO round 1
+       left 16, round 2 26 (nets it routed again), and the sign-off reads
+       26 (worst cumulative ratio 384.1 against 200, ``net25649``). A
+       third round on a copy left 13. Still open.
    * - FP-4
      - The chain to the verdict had never run in one go, and the make
        rules went by file dates.
@@ -384,6 +405,15 @@ answers it.
        folder: synthesis to global route 68 minutes, detailed route
        65 minutes (clean after 16 passes); the ECO's first round took
        over 2 hours, its late passes over 20 minutes each.
+       r19 (``runs/r19.rst``), from an empty build folder at commit
+       c0245b2: synthesis to global route 79 minutes, detailed route
+       78 minutes (2 markers after 20 passes), ECO rounds of 10 passes 42
+       and 43 minutes, GDS 2 minutes, sign-off 80 minutes at ``-j 4``,
+       about 5.4 hours in all, but run stage by stage, with the global
+       route started three times and the ECO rounds set by
+       ``ECO_ROUNDS``. The ECO now defaults to those two rounds of 10
+       passes. ``make signoff`` from a clean clone: still open until a
+       run of it is on record.
    * - FP-5
      - Buses from the hub ran round the banks: on r6 a net into the bank
        5/6 channel had 10 mm of guides for a 1.5 mm span, and
@@ -420,6 +450,13 @@ answers it.
        load, commit 933ad9f) ends its global route at -1.934 ns (TNS
        -9.10 ns; r15 -2.202 ns, TNS -29.44 ns), so setup is met on one
        layout but not yet by the present chain (``runs/r17.rst``).
+       r19 (commit c0245b2, ``runs/r19.rst``): the present chain from
+       an empty build folder ends its global route at +0.008 ns (TNS 0)
+       and the sign-off after ECO round 2 reads +0.331 ns at slow in func,
+       setup met in both modes at every corner. Setup fixed by r19. The
+       west-street detours stay: the slew misses of FP-6 sit on them
+       (``net14502`` 5,268 um, ``net24985`` 5,410 um for about 1.4 mm
+       spans); cause open.
    * - FP-6
      - 1,236 slew and 461 capacitance misses on r3, and the ECO on the
        extraction had never reached the sign-off.
@@ -444,6 +481,12 @@ answers it.
        misses at slow, typical and fast (worst 3.95 ns on one net), 11
        and 2 capacitance misses at slow and typical, none at fast
        (``runs/r16.rst``); still open.
+       Sign-off of r19 after its second ECO round (``runs/r19.rst``): 86,
+       44 and 26 slew misses at slow, typical and fast (worst
+       ``wire14502/A`` 4.872 ns), 5 capacitance misses at slow (worst
+       645.6 fF). Most are nets routed 3 to 5.4 mm round the west street
+       for a 1.4 mm span, which a buffer put in by the ECO does not
+       shorten (FP-5); still open.
    * - FP-7
      - Removal at ``spi_cs_n`` -0.30 to -0.44 ns on r3.
      - minor

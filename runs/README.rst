@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r19: a diode pass and one more setup and hold repair at the global route, from an empty build folder
+     - c0245b2 (ECO rounds 1 and 2 by ECO_ROUNDS, ECO_DR_ITERS=10); sign-off of c0245b2
+     - to global route 79 min, detailed route 78 min (2 markers after 20 passes), ECO rounds 1 and 2 (42 and 43 min), GDS, sign-off (80 min at -j 4; SIGNOFF FAIL, 23 passed; slack failed on its pending row alone; routing, antenna, drc, lvs, electrical open)
+     - +0.331 (sign-off); +0.008 at global route, +0.194 after the detailed route
+     - 0 (sign-off)
+     - +0.080 (func and shift, fast)
+     - 0
+     - 451 router markers after round 1, 109 after round 2 (30 after a third round on a copy); routing check 87 shorts; LVS 49 shorts; DRC 7; 26 antenna nets; 86 slew, 5 capacitance at slow
+     - 1.927 (105,500 cells)
    * - r11k: ECO on r10's route, only the nets without wires routed,
        repair again after legalizing
      - 6c679f8
