@@ -191,9 +191,9 @@ core ring on TopMetal1 and TopMetal2 is joined to the core supply pads.
 Every supply pin must be bonded and connected, because the grid's IR
 figures assume all eight core pairs.
 
-The sign-off of r16 gives 100.8 mW at the sustained workload (typical
+The sign-off of r19 gives 100.5 mW at the sustained workload (typical
 corner, 1.20 V, ``func`` at 90 MHz) for the whole netlist, pad cells
-included (r3: 101.9 mW), and its record does not split that figure by
+included (r16: 100.8 mW), and its record does not split that figure by
 rail. We therefore
 take all of it on ``VDD`` as an upper bound for the core pins, shared
 evenly between the eight pads. The I/O current is derived from the board
@@ -210,12 +210,12 @@ that, so the port draws at most about 7.5 mA.
      - Source
    * - ``VDD``, core 1.2 V
      - 13, 26, 46, 49, 51, 53, 55, 63
-     - at most 10.5 mA (84.0 mA in all)
-     - r16 sign-off power, upper bound
+     - at most 10.5 mA (83.7 mA in all)
+     - r19 sign-off power, upper bound
    * - ``VSS``, core ground
      - 14, 25, 45, 50, 52, 54, 56, 64
      - the same as ``VDD``
-     - r16 sign-off power, upper bound
+     - r19 sign-off power, upper bound
    * - ``IOVDD``, I/O 3.3 V
      - 15, 18, 48, 57
      - about 1.9 mA (7.5 mA in all)
@@ -225,8 +225,8 @@ that, so the port draws at most about 7.5 mA.
      - the same as ``IOVDD``
      - estimate from the 10 pF loads, not measured
 
-The same sign-off found a static drop of 0.86% (10.3 mV) on ``VDD`` and
-0.76% (9.2 mV) on ``VSS``, fed at the eight core pairs, against the
+The same sign-off found a static drop of 0.83% (9.9 mV) on ``VDD`` and
+0.72% (8.7 mV) on ``VSS``, fed at the eight core pairs, against the
 specification's 3% per rail. The current through each single pad was not
 recorded. When the ten display outputs switch on one edge, their 30 mA
 drivers draw a peak far above these averages from the I/O pairs, so the
@@ -355,12 +355,12 @@ fails. ``make check-views-bad`` runs the check on a model with one setup
 value raised by 0.2 ns and on a flat table with one unreadable figure, and
 passes only if both fail.
 
-The views were built from r16's final files, after its second ECO round
-(``runs/r16.rst``; 13 files, each read back by the tool that uses it).
+The views were built from r19's final files, after its second ECO round
+(``runs/r19.rst``; 13 files, each read back by the tool that uses it).
 The four models agree with flat timing of the same ports on every arc
-(93 in ``func``, 99 in ``shift``) within 0.005 ns. r16 is not signed
+(93 in ``func``, 99 in ``shift``) within 0.005 ns. r19 is not signed
 off (see Status), so these views describe a layout with open routing,
-LVS and DRC items. An earlier build on a globally routed database of r5
+LVS, DRC, antenna and slew items. An earlier build on a globally routed database of r5
 gave, with the slow ``func`` model at a top and ``disp_clk`` defined on
 its pin, both without derates, 7.734 ns of setup and 2.715 ns of hold
 slack at ``disp_data[0]``, where flat timing gave 7.722 and 2.702 ns:
@@ -371,12 +371,12 @@ Status
 ------
 
 The README states whether the block is signed off and gives the figures
-of the latest runs. r16 is the latest layout with a whole sign-off. It
-meets setup in both modes at every corner (``func`` at slow +0.429 ns)
-and misses hold by up to 0.108 ns at two inputs at the fast corner
-(``scan_in[2]`` in ``func``, ``vid_data[0]`` in ``shift``), slew and
-capacitance limits on a few dozen pins, and the antenna ratio on 7 nets;
-its routing, LVS and DRC fail on shorts that the ECO's routes left. The
+of the latest runs. r19 is the latest layout with a whole sign-off. It
+meets setup and hold in both modes at every corner (``func`` at slow
++0.331 ns, hold +0.080 ns at fast), and misses the slew limit on 86
+pins and the capacitance limit on 5 at slow, and the antenna ratio on 26
+nets; its routing, LVS and DRC fail on shorts that the ECO's routes
+left (87 routing shorts, 49 LVS shorts, 7 DRC markers). The
 SRAM timing is taken from the macros' Liberty models and their layout is
 an abstract until the GDS is merged, so every SRAM figure is an
 estimate.
