@@ -133,11 +133,27 @@ bottom channel (y about 1,300 um) and the bank 5/6 channel (y about
 ``sg13g2_a22oi_1`` of ``u_xbar.ret_data[32]`` at (1,778, 1,300) um)
 has 5,410 um of wire, ``net15606`` (into the ``so_valid`` register's
 input gate, 4.32 ns) 4,870 um, ``net14502`` 5,268 um. These are the
-nets that go round by the west street (``runs/r18.rst``, FP-5). The
-global route's own estimate, taken again from the guides stored in
-``route_global.odb``, finds 11 slew misses besides the output pads
-(worst 2.90 ns) where the extraction after the detailed route finds
-163, so the repair at the global route does not see them.
+nets that go round by the west street (``runs/r18.rst``, FP-5).
+``scripts/route_detours.py`` counts 379 detoured nets in the guides of
+``route_global.odb`` (692 mm over their half perimeters; ``net14502``
+5,710 um of guides) and 370 in the wires of ``route.odb`` (633 mm;
+``net14502`` 5,268 um): the detours are laid by the global route, and
+the detailed route follows them.
+
+The estimate that the global-route stage writes at its end
+(``route_global_est_slow.spef`` and ``_fast.spef``), read back on
+``route_global.odb`` with the flow's SDC by a probe script (not
+committed), already has 350 slew misses (256 of them not at a diode)
+and 81 capacitance misses, worst ``wire14502/A`` at 5.12 ns; for
+``net14502`` it gives 1.41 pF and 4.5 kOhm, where the extraction after
+the detailed route gives 1.08 pF and 4.6 kOhm. So the estimate is, if
+anything, pessimistic on these nets, and the stage leaves the misses
+in place: its only slew and capacitance repair (``repair_design`` in
+``repair_on_guides``) runs before its second full global route, which
+lays the detours, and every repair after that route is a timing repair.
+An earlier reading, in a probe that took the estimate again from the
+stored guides, had found 11 slew misses at this point; that reading was
+wrong, and the figures above replace it.
 
 ECO, first round
 ----------------
@@ -283,9 +299,12 @@ a model with one arc moved by 0.2 ns and on an unreadable flat report.
 What next
 ---------
 
-The slew and capacitance misses sit on nets that the detailed route
-took round the west street (FP-5); buffering in the ECO cannot shorten
-them. They need the global route to keep those nets in the channel
-between banks 3, 4 and 5, or a repeater placed at the channel's middle
-before the route. The ECO rounds trade markers for antenna nets: a
-third round on a copy gave 30 markers and 13 antenna nets.
+The slew and capacitance misses sit on nets that the global route took
+round the west street (FP-5), and the global-route stage repairs slew
+and capacitance only before the route that lays those detours. The ECO's
+buffers do not shorten them either. The next step is a slew and
+capacitance repair in the stage's last incremental session, on the
+router's wires, so that the long nets get repeaters before the detailed
+route; a trial of it on a copy is r19d below. The ECO rounds trade
+markers for antenna nets: a third round on a copy gave 30 markers and 13
+antenna nets.

@@ -109,9 +109,11 @@ What is open:
 - Slew and capacitance (86 and 5 pins at slow). Most of the nets run
   between the bottom channel and the bank 5/6 channel and are routed 3 to
   5.4 mm round the west street for a 1.4 mm span (`net14502` 5,268 um,
-  `net24985` 5,410 um); the global route's estimate sees 11 slew misses
-  where the extraction finds 163, and a buffer from the ECO does not
-  shorten the wire. Why the router goes round is open (FP-5, FP-6).
+  `net24985` 5,410 um). The global route lays these detours in its
+  second full route, after the stage's only slew and capacitance repair,
+  so its closing estimate already shows 350 slew and 81 capacitance
+  misses, and a buffer from the ECO does not shorten the wire. Why the
+  router goes round is open (FP-5, FP-6).
 - The ECO's routes leave markers: 451 after round 1, 109 after round 2,
   and the routing check's 87 shorts, LVS's 49 shorts and DRC's 7 markers
   sit at them. A third round on a copy of r19 left 30 markers and 13
