@@ -389,6 +389,15 @@ Area is the standard-cell area.
      - 0
      - 451 router markers after round 1, 109 after round 2 (30 after a third round on a copy); routing check 87 shorts; LVS 49 shorts; DRC 7; 26 antenna nets; 86 slew, 5 capacitance at slow
      - 1.927 (105,500 cells)
+   * - r19d: r19's first global route with a slew repair in the stage's last incremental session (a copy, 4 threads)
+     - 240afaf with local changes, not committed
+     - global route (28 min); not routed
+     - -2.425 (global route)
+     - -139.834
+     - +0.050
+     - 0
+     - not reached; 312 slew (197 not at a diode) and 41 capacitance misses on the estimate (r19: 350 and 81), worst slew 7.20 ns
+     - 
    * - r11k: ECO on r10's route, only the nets without wires routed,
        repair again after legalizing
      - 6c679f8

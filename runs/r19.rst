@@ -304,7 +304,28 @@ round the west street (FP-5), and the global-route stage repairs slew
 and capacitance only before the route that lays those detours. The ECO's
 buffers do not shorten them either. The next step is a slew and
 capacitance repair in the stage's last incremental session, on the
-router's wires, so that the long nets get repeaters before the detailed
-route; a trial of it on a copy is r19d below. The ECO rounds trade
-markers for antenna nets: a third round on a copy gave 30 markers and 13
-antenna nets.
+router's wires, was tried on a copy (r19d, below) and made setup worse. The ECO rounds trade markers for antenna nets: a third round on
+a copy gave 30 markers and 13 antenna nets.
+
+r19d: slew repair after the detours, tried on a copy
+----------------------------------------------------
+
+On a copy of r19's first global route (``ROUTE_GLOBAL_RESUME=1``), the
+stage of commit 240afaf with two local changes, not committed: a
+``repair_design -slew_margin 10 -cap_margin 10`` and ``cells_onto_rows``
+at the start of the last incremental session, and 4 threads in place of
+8 (so the run does not repeat r19 exactly: its diode pass ended at
+-1.995 ns, r19's at -1.982 ns). 28 minutes. The repair found 187 slew,
+95 capacitance and 88 fanout misses and put in 431 buffers in 340 nets::
+
+                         slew misses (not at a diode)   capacitance   setup WNS / TNS          hold
+   before the repair     410 (283)                      80            -1.995 / -5.103 ns
+   end of the stage      312 (197)                      41            -2.425 / -139.834 ns     +0.050 ns
+   r19, end of stage     350 (256)                      81            +0.008 / 0 ns            +0.050 ns
+
+The worst slew grew to 7.20 ns (``wire14542/A``; r19 5.12 ns), and
+setup fell by 2.4 ns: the incremental route lays the new buffers' nets
+round the same streets, so the repeaters end up on long wires of their
+own. Repair after the detours does not close slew; the detours
+themselves have to go. The copy was not routed further and nothing of
+it is in the flow.
