@@ -329,3 +329,11 @@ round the same streets, so the repeaters end up on long wires of their
 own. Repair after the detours does not close slew; the detours
 themselves have to go. The copy was not routed further and nothing of
 it is in the flow.
+
+The global router's own report for the copy shows no overflow on any
+layer and TopMetal1, the one vertical layer over the banks, at 5.8% of
+its resource (Metal5 14.7%, Metal2 31.0%), so the detours are not forced
+by the layers' totals. Where the crossing over banks 3, 4 and 5 is
+refused (the gcell columns near the pins, the climb from the channels to
+TopMetal1, or the cost of the via stack) has not been measured; that is
+the next question for FP-5.
