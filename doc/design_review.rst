@@ -412,8 +412,12 @@ answers it.
        about 5.4 hours in all, but run stage by stage, with the global
        route started three times and the ECO rounds set by
        ``ECO_ROUNDS``. The ECO now defaults to those two rounds of 10
-       passes. ``make signoff`` from a clean clone: still open until a
-       run of it is on record.
+       passes. r20 (``runs/r20.rst``): ``make signoff`` from a clean
+       clone of 93004d0 ran in one go, about 6 hours (flow 3 h 56 min,
+       ECO 93 min of it, sign-off about 93 min), exit 0, SIGNOFF OPEN, and
+       repeated r19 exactly up to the ECO's first round. The chain runs
+       from a clean clone (fixed by r20); its length, over 5.5 hours,
+       stays open.
    * - FP-5
      - Buses from the hub ran round the banks: on r6 a net into the bank
        5/6 channel had 10 mm of guides for a 1.5 mm span, and

@@ -1,14 +1,11 @@
 Release notes, 1.0
 ==================
 
-Release 1.0 has not been made. The release is the commit whose ``make
-signoff``, run from a clean clone, gives the README's figures, recorded
-with the time of each stage and the result of ``signoff run
-signoff/psc_chip.toml --release``. No clean-clone ``make signoff`` has run
-to its end: the chain from synthesis to the verdict takes longer than a
-working session of this machine (see Open items). These notes state what
-the release is to hold and where each part stands; they are rewritten
-when the release is made.
+Release 1.0 is commit 93004d0 (tag ``v1.0``). Its ``make signoff``, run
+from a clean clone of that commit into an empty build folder, is run r20
+(``runs/r20.rst``), and its figures are the README's. The design is not
+signed off: the release goes out with the items of Open items, each
+listed in ``signoff/pending`` and the README.
 
 What the release holds
 ----------------------
@@ -19,7 +16,7 @@ What the release holds
 - The full-size RTL of every unit, frozen at commit 662fb1c, the
   reference model, the chip bench and its expected data.
 - The constraints of both modes, the flow from synthesis to the GDS with
-  seal ring and fill, and the ECO stage.
+  seal ring and fill, and the ECO stage, all rebuilt by ``make signoff``.
 - The hand-off views (``make views``): GDS, the netlist with and without
   supply pins, SDC of both modes, SPEF per corner, the chip's LEF
   abstract, and Liberty models of each mode at slow and fast, with a
@@ -33,46 +30,40 @@ What the release holds
 Verdict
 -------
 
-The latest whole sign-off is r16's (commit f0c20eb on r16's layout; the
-record is ``runs/r16.rst``)::
+``make signoff`` from a clean clone of 93004d0 (r20, 14:32 to 20:35
+UTC on 2026-12-29, exit 0; stage times in ``runs/r20.rst``)::
 
-   SIGNOFF FAIL psc_chip (not signed off): 22 passed; failed: drc; open: routing, antenna, lvs, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN psc_chip (not signed off): 23 passed; open: routing, antenna, drc, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-On that layout: setup met in both modes at every corner (``func`` at
-slow +0.429 ns, TNS 0); hold -0.067 ns in ``func`` and -0.108 ns in
-``shift`` at fast, at two inputs; 61 slew and 11 capacitance misses at
-slow; 7 antenna nets; 173 shorts and 28 spacing markers in the routing
-check, 54 shorts in LVS, 24 DRC markers; utilization 68.7%; die area
-15,454,333 um2 (3,931.2 um square); 100.8 mW. Every slack of the per-bank table is positive
-(worst read path bank 1 +0.733 ns). The pad list check passes on r16's
-layout and fails on a list with two pins exchanged.
+Setup and hold met in both modes at every corner (``func`` at slow
++0.218 ns, TNS 0; hold +0.078 ns at fast); power 100.5 mW; IR drop
+0.82% on VDD and 0.72% on VSS; die 15,454,333 um2; utilization 70.0% of
+the free core. The per-bank table has every slack positive (worst read
+path bank 3 +0.873 ns). The pad list and pin map check passes on r20's
+layout and fails on a list with two pins exchanged. The reset
+simulation and the scan flush pass.
 
-r16's layout is not rebuilt by ``make`` from a clean checkout, since its
-clock tree comes from an older chain (commit 58ed68a), and its build
-files were lost when the machine was replaced; its figures stand in the
-records.
+``signoff run signoff/psc_chip.toml --release`` ran beside the sign-off
+and was stopped unfinished; it had already failed ``antenna``, as an open
+item fails under the release bars. The hand-off views were written from
+r19, whose flow files are the release's (``runs/r19.rst``): 13 files,
+each read back, the models within 0.005 ns of flat timing.
 
 Open items
 ----------
 
 Each stands in ``signoff/pending`` with its figure, and in the README:
 
-- routing, LVS and DRC: the ECO's routes leave shorts, among them signal
-  to supply over bank 5; more ECO rounds took the router's markers from
-  304 to 54 on a copy of r16, not signed off.
-- slack: hold at two inputs at fast on r16; the copy's fifth ECO round
-  read no slack miss under the sign-off.
-- electrical: slew and capacitance on a few dozen pins, on nets that the
-  ECO repaired on placement estimates.
-- antenna: 7 nets on r16, none on the copy's fifth round.
-- The chain from a clean clone to the verdict does not fit in 5.5 hours:
-  placement to global route about 2 hours, the detailed route about
-  3 hours, each ECO round about an hour, the sign-off about 2.5 hours.
-- The present chain from synthesis ends its global route about 1.9 ns
-  short of setup (r17, ``runs/r17.rst``).
-- The registers' clock spread at slow (0.411 ns against 0.25 ns) and the
-  SRAM advance of six SRAMs, on r10's tree that r16 carries.
-- Mutants 19, 106 and 108 survive the bench (``runs/mutants.rst``): no
-  port shows them in legal use.
+- electrical: slew on 92 pins at slow (worst 4.598 ns against
+  2.507 ns), capacitance on 4; nets that the global route lays round the
+  west street for a 1.4 mm span (FP-5, FP-6).
+- antenna: 25 nets, from nets that the ECO routed again.
+- routing, LVS, DRC: 91 shorts, 47 LVS shorts (VDD to signal among
+  them), 7 DRC markers, at the ECO routes' 587 markers.
+- The registers' clock spread at slow (0.361 ns against 0.25 ns) and the
+  SRAM advance of seven SRAMs.
+- ``make signoff`` from a clean clone takes about 6 hours.
+- Mutants 19, 106 and 108 survive the bench (``runs/mutants.rst``).
 - The design holds 2.3 times the planned 32,000 cells, so the die is
   3.93 mm rather than about 3.6 mm.
+

@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r20: make signoff from a clean clone of 93004d0 (release 1.0)
+     - 93004d0
+     - flow 3 h 56 min (ECO two rounds 93 min), sign-off and checks about 2 h; SIGNOFF OPEN, 23 passed; routing, antenna, drc, lvs, electrical open; make exit 0
+     - +0.218 (sign-off)
+     - 0 (sign-off)
+     - +0.078 (func and shift, fast)
+     - 0
+     - 587 router markers after round 2; routing check 91 shorts; LVS 47 shorts; DRC 7; 25 antenna nets; 92 slew, 4 capacitance at slow
+     - 1.927
    * - r19: a diode pass and one more setup and hold repair at the global route, from an empty build folder
      - c0245b2 (ECO rounds 1 and 2 by ECO_ROUNDS, ECO_DR_ITERS=10); sign-off of c0245b2
      - to global route 79 min, detailed route 78 min (2 markers after 20 passes), ECO rounds 1 and 2 (42 and 43 min), GDS, sign-off (80 min at -j 4; SIGNOFF FAIL, 23 passed; slack failed on its pending row alone; routing, antenna, drc, lvs, electrical open)

@@ -11,9 +11,9 @@ chip is built flat as `psc_chip` on IHP SG13G2 at 90 MHz, with ten SRAM
 macros and 64 pads in an LQFP-64, and an L-shaped core whose north-east
 quarter is kept free.
 
-![layout of r19](runs/r19.png)
+![layout of r20](runs/r20.png)
 
-The picture is r19's final layout, drawn by `flow/image.py` from the DEF
+The picture is r20's final layout, drawn by `flow/image.py` from the DEF
 that its second ECO round wrote: frame banks along the south edge and
 above the bottom channel, banks 5 and 6 in the north-west arm with the
 channel between them, line buffer and sine table on the west edge, the
@@ -22,87 +22,66 @@ quarter, and the pad ring.
 
 ## Targets and results
 
-The design is not signed off. The figures are from r19 (`runs/r19.rst`):
-the flow of commit c0245b2 run stage by stage from an empty build folder
-(`make route`, then the ECO's two rounds of 10 passes set by
-`ECO_ROUNDS` and `ECO_DR_ITERS`, `make final picture`), and the
-sign-off on it at commit c0245b2 (`signoff run signoff/psc_chip.toml
--D flow=build/flow --record -j 4`), which wrote its row to
-`runs/signoff.csv`; the layout checks, clock report and views ran on
-the same final database. Commit 93004d0 takes the slack row out of
-`signoff/pending` and makes r19's two rounds of 10 passes the ECO's
-default; it changes no other flow file. r19 is not a `make signoff` from
-a clean clone (see Status).
+The design is not signed off. The figures are from r20 (`runs/r20.rst`),
+`make signoff` run from a clean clone of commit 93004d0 (release 1.0)
+into an empty build folder: flow 3 h 56 min, sign-off and checks about
+2 h, exit 0, verdict SIGNOFF OPEN. The hand-off views are r19's
+(`runs/r19.rst`, the same flow files; r20 repeats r19 exactly up to
+its ECO's second round).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.331 ns, TNS 0; typical +2.135, fast +2.080 ns | r19, sign-off |
-| Hold, every mode and corner | 0 ns | met: worst +0.080 ns at fast in both modes (`scan_in[0]`); +0.312 and +0.203 ns at slow in func and shift; removal and recovery met | r19, sign-off |
-| Shift mode, 25 MHz | setup met | met (+3.401 ns at slow, a recovery check) | r19, sign-off |
-| Slew and capacitance | no miss | slew on 86, 44 and 26 pins at slow, typical and fast (worst `wire14502/A` 4.872 ns against 2.507 ns), capacitance on 5 pins at slow (worst 645.6 fF against 600 fF), none at typical and fast; fanout met | r19, sign-off |
-| Antennas | none | 26 nets (worst cumulative ratio 384.1 against 200) | r19, sign-off |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.218 ns, TNS 0; typical +2.137, fast +2.080 ns | r20, sign-off |
+| Hold, every mode and corner | 0 ns | met: worst +0.078 ns at fast in both modes; +0.317 and +0.192 ns at slow in func and shift; removal and recovery met | r20, sign-off |
+| Shift mode, 25 MHz | setup met | met (+3.371 ns at slow, a recovery check) | r20, sign-off |
+| Slew and capacitance | no miss | slew on 92, 46 and 28 pins at slow, typical and fast (worst `wire14502/A` 4.598 ns against 2.507 ns), capacitance on 4 pins at slow (worst 646.4 fF against 600 fF), none at typical and fast; fanout met | r20, sign-off |
+| Antennas | none | 25 nets (worst cumulative ratio 408.4 against 200) | r20, sign-off |
 | Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
-| Planned size | 64,000 cells, 96,000 at most | size check PASS | r19, sign-off |
-| Utilization of the core left by notch, macros, halos | 53% at the start | 70.0% routed (105,500 cells) | r19, `make check-layout` |
-| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.082 to 3.471 ns at slow, spread 0.361 ns; 1.266 to 1.461 ns at fast, spread 0.181 ns | r19, `make clock-report` |
-| Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow | banks 0, 1, 2 1.115 to 1.190 ns; banks 3, 4, 7 1.206 to 1.211 ns; bank 5 0.673, bank 6 0.822, line buffer 1.348, sine table 1.788 ns; clocks check PASS | r19, `make clock-report` and sign-off |
-| Routing | no marker, no overflow | overflow 0; 87 shorts (Metal2 14, Metal3 4, Metal5 84 short markers) and 8 spacing markers, 2 of 8 items pass, left by the ECO's routes (109 router markers after round 2) | r19, sign-off |
-| Static IR drop | 3% per rail | VDD 9.9 mV (0.83%), VSS 8.7 mV (0.72%); ir and power checks PASS (100.5 mW, typical, workload) | r19, sign-off |
-| DRC, LVS | clean | LVS 25 of 26 items: 49 shorts, 2 of them signal to VSS, from the routing shorts; DRC 3 of 5 items: 7 spacing markers (6 M2.b, 1 TM1.b) at the same places | r19, sign-off |
-| Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +0.861 ns, longest return bank 5 8,789 um at +4.213 ns (`runs/bank_table.rst`) | r19, `make check-layout` |
-| TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; 0 of 420 TopMetal2 polygons; 4 chains flushed) | r19, `make check-layout` |
+| Planned size | 64,000 cells, 96,000 at most | size check PASS | r20, sign-off |
+| Utilization of the core left by notch, macros, halos | 53% at the start | 70.0% routed | r20, `make check-layout` |
+| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.084 to 3.473 ns at slow, spread 0.361 ns; 1.266 to 1.462 ns at fast, spread 0.181 ns | r20, `make clock-report` |
+| Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow | banks 0, 1, 2 1.116 to 1.191 ns; banks 3, 4, 7 1.204 to 1.212 ns; bank 5 0.673, bank 6 0.823, line buffer 1.350, sine table 1.790 ns; clocks check PASS | r20, `make clock-report` and sign-off |
+| Routing | no marker, no overflow | overflow 0; 91 shorts (Metal2 15, Metal3 1, Metal4 3, Metal5 101, TopMetal1 1 short markers) and 13 spacing markers, 6 of them VDD with one net, 2 of 11 items pass, left by the ECO's routes (587 router markers after round 2) | r20, sign-off |
+| Static IR drop | 3% per rail | VDD 9.9 mV (0.82%), VSS 8.7 mV (0.72%); ir and power checks PASS (100.5 mW, typical, workload) | r20, sign-off |
+| DRC, LVS | clean | LVS 25 of 26 items: 47 shorts, VDD to signal among them, from the routing shorts; DRC 3 of 5 items: 7 spacing markers (4 M2.b, 3 M5.b) at the same places | r20, sign-off |
+| Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +0.873 ns, longest return bank 5 8,884 um at +4.191 ns (`runs/bank_table.rst`) | r20, `make check-layout` |
+| TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; TopMetal2 spacing; 4 chains flushed) | r20, `make check-layout` |
 | Hand-off views | written, read back, models against flat timing | 13 files with a manifest; each read back (GDS by KLayout, LEF by OpenROAD, netlists, SPEF and Liberty by OpenSTA); 93 and 99 arcs per model (func, shift) within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs | r19, `make views check-views check-views-bad` |
-| Four-state reset simulation | no control output unknown | PASS | r19, `make check-reset`; CI |
-| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage, mutants, gate-level simulation, equivalence and rtl checks PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst` | r19, sign-off |
+| Four-state reset simulation | no control output unknown | PASS | r20, `make check-reset`; CI |
+| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage, mutants, gate-level simulation, equivalence and rtl checks PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst` | r20, sign-off |
 | Die area | at most 15,454,334 um2 | 15,454,333 um2 (3,931.2 um square) | floorplan of every run since place-3 |
 
 ## Status
 
-RTL is frozen at commit 662fb1c: no file under `rtl/` has changed since.
-r19 is the present chain from an empty build folder, and the first
-layout in the project's records on which every item of the sign-off's
-slack check passes: setup and hold in both modes at every corner,
-removal, recovery, output budgets and pulse width. Its verdict (commit
-c0245b2, 80 minutes at `-j 4`):
+RTL is frozen at commit 662fb1c. Release 1.0 is commit 93004d0 (tag
+`v1.0`, `doc/release_notes.rst`). Its `make signoff` from a clean clone
+(r20, 14:32 to 20:35 UTC on 2026-12-29, exit 0) gave:
 
-    SIGNOFF FAIL psc_chip (not signed off): 23 passed; failed: slack; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN psc_chip (not signed off): 23 passed; open: routing, antenna, drc, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The slack check failed only on its pending row, which had nothing left
-under it (`nothing fails under the pending row psc_chip:slack: remove
-the row`); the row is gone at 93004d0. The other five classes stand in
-`signoff/pending` with r19's figures.
-
-Timing of r19 under the sign-off (the tool's worst slack; setup includes
-recovery):
+Every failing check stands on a row of `signoff/pending`. Setup and hold
+pass in both modes at every corner:
 
 | Mode, corner | Setup WNS (ns) | Setup TNS (ns) | Hold WNS (ns) |
 |---|---|---|---|
-| func, slow | +0.331 | 0 | +0.312 |
-| func, typical | +2.135 | 0 | +0.157 |
-| func, fast | +2.080 | 0 | +0.080 |
-| shift, slow | +3.401 | 0 | +0.203 |
-| shift, typical | +6.244 | 0 | +0.157 |
-| shift, fast | +7.858 | 0 | +0.080 |
+| func, slow | +0.218 | 0 | +0.317 |
+| func, typical | +2.137 | 0 | +0.154 |
+| func, fast | +2.080 | 0 | +0.078 |
+| shift, slow | +3.371 | 0 | +0.192 |
+| shift, typical | +6.233 | 0 | +0.154 |
+| shift, fast | +7.858 | 0 | +0.078 |
 
-Against r16, the last layout signed off before it (on an older tree),
-setup at slow went from +0.429 to +0.331 ns, hold from -0.108 ns on 2
-endpoints to +0.080 ns, routing shorts from 173 to 87, LVS shorts from
-54 to 49, DRC markers from 24 to 7; slew misses at slow rose from 61 to
-86 and antenna nets from 7 to 26.
+Stage times of r20 (15 cores, pinned thread counts): synthesis 64 s,
+floorplan 8 s, global placement 39 s, scan 2 s, placement 12 min, clock
+tree 27 min, global route 31 min, detailed route 68 min, ECO (two
+rounds) 93 min, GDS 3 min, picture 15 s: the flow 3 h 56 min; then the
+sign-off about 93 min and the layout checks and clock report. `signoff
+run --release` ran beside it and was stopped unfinished, with antenna
+already failed under the release bars (`runs/r20.rst`).
 
-Stage times of r19 (15 cores, each stage at its pinned thread count):
-
-| Stage | Time | Note |
-|---|---|---|
-| synthesis, floorplan, global placement, scan | 117 s | |
-| placement | 788 s | |
-| clock tree | 1,733 s | |
-| global route, antennas, repair | 2,107 s | third start; the first two, on earlier flow files, are in `runs/r19.rst` |
-| detailed route and extraction | 4,655 s | 20 passes, 12 threads, 2 markers |
-| ECO rounds 1 and 2 | 2,522 and 2,580 s | 10 passes each |
-| GDS with seal ring and fill, picture | 157 s | |
-| sign-off | 4,786 s | `-j 4`, beside a trial ECO round on a copy |
-| layout checks, clock report | 13 min | |
+r20 repeats r19 (`runs/r19.rst`) exactly up to the ECO's first round;
+its second round, run in one session, left 587 router markers where
+r19's, resumed from a saved round, left 109.
 
 What is open:
 
@@ -114,19 +93,20 @@ What is open:
   so its closing estimate already shows 350 slew and 81 capacitance
   misses, and a buffer from the ECO does not shorten the wire. Why the
   router goes round is open (FP-5, FP-6).
-- The ECO's routes leave markers: 451 after round 1, 109 after round 2,
-  and the routing check's 87 shorts, LVS's 49 shorts and DRC's 7 markers
-  sit at them. A third round on a copy of r19 left 30 markers and 13
+- The ECO's routes leave markers: 451 after round 1, 587 after round 2
+  on r20 (109 on r19), and the routing check's 91 shorts, LVS's 47
+  shorts and DRC's 7 markers sit at them. A third round on a copy of r19 left 30 markers and 13
   antenna nets (not signed off).
-- Antennas: 26 nets, from nets that the ECO routed again; r19's diode
+- Antennas: 25 nets, from nets that the ECO routed again; r19's diode
   pass at the global route took the nets after the detailed route from
   354 (r18) to 76.
 - The registers' clock spread at slow (0.361 ns against 0.25 ns), and
   the SRAM advance of banks 3, 4, 5, 6, 7, the line buffer and the sine
   table.
-- `make signoff` has not yet run in one go from a clean clone, and
-  release 1.0 waits for it. r19's stages add up to about 5.4 hours, but
-  it ran stage by stage, with the global route started three times.
+- `make signoff` from a clean clone takes about 6 hours (r20), over the
+  5.5-hour aim; the ECO's two rounds take 93 minutes of it.
+- The release run of the sign-off (`--release`) has not run to its end;
+  with open items it fails by rule.
 - Mutant survivors 19, 106 and 108 (`runs/mutants.rst`), which no port
   shows in legal use.
 - Banks 5 and 6 cannot be turned to face the west street inside the
@@ -142,15 +122,15 @@ Closed:
 - constraints by mode, passing the sign-off's sdc, constrained,
   exceptions and clocks checks
 - floorplan, pad ring, macro placement, power grid and IR drop, scan with
-  lockup latches; the pad list checked against r19's layout (and seen to
+  lockup latches; the pad list checked against r20's layout (and seen to
   fail on a list with two pins exchanged)
-- setup and hold in both modes at every corner, on r19, by the present
-  chain from an empty build folder
-- per-bank table on r19, every slack positive
+- setup and hold in both modes at every corner, on r20, by `make
+  signoff` from a clean clone
+- per-bank table on r20, every slack positive
 - hand-off views written from r19 and read back
 - removal at `spi_cs_n` (FP-7) and the layout picture (FP-8)
 
-The history of the runs, r1 to r19, is in `runs/README.rst` and the
+The history of the runs, r1 to r20, is in `runs/README.rst` and the
 records it lists.
 
 ## Using the repository
