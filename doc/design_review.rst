@@ -460,7 +460,18 @@ answers it.
        setup met in both modes at every corner. Setup fixed by r19. The
        west-street detours stay: the slew misses of FP-6 sit on them
        (``net14502`` 5,268 um, ``net24985`` 5,410 um for about 1.4 mm
-       spans); cause open.
+       spans); cause open. r21 (``runs/r21.rst``, trials at global
+       route on copies of r19's): the cause is the street's and channels'
+       room, not a refused crossing: the global router's gcell grid shows
+       Metal2, Metal4 and TopMetal1 across the west street at 12 to 15 of
+       15, 12 to 15 of 15 and up to 3 of 3 tracks, Metal3 in the bottom
+       channel at 13 to 17 of 17, and 1,799 nets with pins on both sides
+       of y = 1,800 um, 1,452 of them wholly in the street; the detours
+       take the gap between core and pad ring. Repeaters put along the
+       nets' own routes took the estimate's slew misses from 410 to 132
+       where they went in, but the closing incremental route laid the
+       new bank-crossing nets round the street again (-5.074 ns at the
+       stage's end); not taken. Still open.
    * - FP-6
      - 1,236 slew and 461 capacitance misses on r3, and the ECO on the
        extraction had never reached the sign-off.
@@ -490,7 +501,10 @@ answers it.
        ``wire14502/A`` 4.872 ns), 5 capacitance misses at slow (worst
        645.6 fF). Most are nets routed 3 to 5.4 mm round the west street
        for a 1.4 mm span, which a buffer put in by the ECO does not
-       shorten (FP-5); still open.
+       shorten (FP-5); still open. r20 (release 1.0, clean clone): 92,
+       46 and 28 slew misses, 4 capacitance misses at slow. r21's
+       repeaters along the routes (FP-5) did not hold through the
+       closing route; still open.
    * - FP-7
      - Removal at ``spi_cs_n`` -0.30 to -0.44 ns on r3.
      - minor

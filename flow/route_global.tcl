@@ -40,6 +40,7 @@ set_global_routing_layer_adjustment TopMetal1 0
 # (flow/repair_guides.tcl): the layer values times k = 1.2, times 1.12 at
 # slow and 0.88 at fast
 source flow/repair_guides.tcl
+source flow/route_repeaters.tcl
 wire_rc_for_corners 1.2
 
 if {!$resume} {
@@ -172,6 +173,27 @@ report_tns -digits 3 >> $reports/route_global_diodes.txt
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
+# Repeaters along the long nets' own routes (flow/route_repeaters.tcl),
+# a trial step, off unless ROUTE_REP_MIN is set: a buffer wherever
+# ROUTE_REP_SPAN um (900 unless set) of a net's route lies below it, on
+# nets with ROUTE_REP_MIN um of guides or more. On r19's first route
+# they took the slew misses from 410 to 132 where they went in, but the
+# session's closing route laid the new nets round the full channels
+# again (runs/r21.rst), so the flow does without them.
+if {[info exists ::env(ROUTE_REP_MIN)] && $::env(ROUTE_REP_MIN) > 0} {
+  set rep_span [expr {[info exists ::env(ROUTE_REP_SPAN)] ? $::env(ROUTE_REP_SPAN) : 900}]
+  report_check_types -max_slew -max_capacitance -violators > $reports/route_global_before_repeaters.txt
+  puts "before the route repeaters: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+  lassign [route_repeaters $::env(ROUTE_REP_MIN) $rep_span sg13g2_buf_4] rep_nets rep_buffers rep_skipped
+  puts "route repeaters: $rep_buffers buffers in $rep_nets nets ($rep_skipped nets skipped, guides not joined to a pin)"
+  # The new nets leave the estimator in a changed state that only an
+  # estimate on placement clears (EST-0104 in the repair below otherwise)
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators > $reports/route_global_after_repeaters.txt
+  report_worst_slack -max -digits 3
+  puts "after the route repeaters: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+}
 repair_timing -setup -setup_margin 0.05
 # The display outputs as in repair_on_guides (flow/repair_guides.tcl)
 set_false_path -hold -to [get_ports {disp_data[*] disp_valid disp_line_start disp_frame_start}]
@@ -182,6 +204,8 @@ global_route -end_incremental -allow_congestion
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -diode_only
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/route_global_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/route_global_electrical.txt
+puts "end of the stage's repairs: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/route_global_hold.txt
 
 # No other antenna repair on the router's wires. On r4 it inserted 461 jumpers

@@ -27,7 +27,10 @@ The design is not signed off. The figures are from r20 (`runs/r20.rst`),
 into an empty build folder: flow 3 h 56 min, sign-off and checks about
 2 h, exit 0, verdict SIGNOFF OPEN. The hand-off views are r19's
 (`runs/r19.rst`, the same flow files; r20 repeats r19 exactly up to
-its ECO's second round).
+its ECO's second round). Since r20 the global-route stage has gained a
+trial step (repeaters along the routes, off unless `ROUTE_REP_MIN` is
+set) and a closing slew and capacitance report; with the step off the
+stage does what r20's did, though that has not been run again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,14 +88,21 @@ r19's, resumed from a saved round, left 109.
 
 What is open:
 
-- Slew and capacitance (86 and 5 pins at slow). Most of the nets run
-  between the bottom channel and the bank 5/6 channel and are routed 3 to
-  5.4 mm round the west street for a 1.4 mm span (`net14502` 5,268 um,
-  `net24985` 5,410 um). The global route lays these detours in its
-  second full route, after the stage's only slew and capacitance repair,
-  so its closing estimate already shows 350 slew and 81 capacitance
-  misses, and a buffer from the ECO does not shorten the wire. Why the
-  router goes round is open (FP-5, FP-6).
+- Slew and capacitance (92 and 4 pins at slow on r20). Most of the nets
+  run between the bottom channel and the bank 5/6 channel and are routed
+  3 to 5.4 mm for a 1.4 mm span (`net14502` 5,268 um). The global route
+  lays these detours after the stage's only slew and capacitance repair,
+  and a buffer from the ECO does not shorten the wire. Why: the west
+  street and the channels are full on every layer in the global router's
+  gcell grid (Metal2, Metal4 and TopMetal1 at 12 to 15 of 15, 12 to 15
+  of 15 and up to 3 of 3 tracks across the street; 1,799 nets cross
+  y = 1,800 um), and the router finds room for the last nets in the gap
+  between core and pad ring. Repeaters along the nets' own routes,
+  tried at global route on copies (r21, `runs/r21.rst`), halved the
+  stage's slew misses (222 against 427 on the same resumed start) but
+  the closing route laid the new bank-crossing nets round the street
+  again and setup fell 2.5 ns; they are a trial step, off in the flow
+  (FP-5, FP-6).
 - The ECO's routes leave markers: 451 after round 1, 587 after round 2
   on r20 (109 on r19), and the routing check's 91 shorts, LVS's 47
   shorts and DRC's 7 markers sit at them. A third round on a copy of r19 left 30 markers and 13
