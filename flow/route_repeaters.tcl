@@ -1,27 +1,11 @@
-# Repeaters along the global router's own routes.
-#
-# The channels and the west street are full: at r19's global route
-# Metal2, Metal4 and TopMetal1 are used to 13-15 of 15, 13-15 of 15 and
-# 2-3 of 3 tracks a gcell across the street, and Metal3 to 15-17 of 17 in
-# the bottom channel (runs/r21.rst). The router meets that demand with no
-# overflow by taking some nets round any free room, down to the gap
-# between the core and the pad ring (x = 360 um): 379 nets run 3 to 5.7 mm
-# for a 1 to 1.4 mm span. repair_design buffers a net along its Steiner
-# tree, not along its route, so its repeaters fall on the banks or far
-# from the wire, and the slew and capacitance misses stay.
-#
-# route_repeaters walks each long net's guides as a tree from its driver
-# and puts a buffer where the wire below a point of the tree has grown to
-# SPAN um, on a row at that point, driving the loads below it, and one at
-# each end of a stretch that leaves the rows (a bank crossing), where at
-# least EDGE um of wire lies below. The new
-# nets are short pieces of the old route, so the incremental route lays
-# them where the old wire lay. Nets whose guides are under MIN um of
-# wire, clock nets, nets with a port, nets that a tie cell drives and
-# nets marked dont_touch are left as they are. Returns the count of nets
-# and buffers. Run inside global_route -start_incremental and
-# -end_incremental; the new cells need a legalization after it.
+# Repeaters along the global router's own routes
 
+# Buffers every SPAN um down each long net's guide tree, and at each end
+# of a stretch off the rows (a bank crossing) with EDGE um below it.
+# repair_design buffers along the Steiner tree instead, which on a
+# detoured net puts the buffers on the banks or away from the wire. Run
+# between global_route -start_incremental and -end_incremental, and
+# legalize afterwards. Returns nets, buffers and nets skipped.
 proc route_repeaters {min_um span_um master_name {edge_um 150}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -109,7 +93,7 @@ proc route_repeaters {min_um span_um master_name {edge_um 150}} {
         }
       }
     }
-    set root_cell [proc_pin_cell $driver $gcell $cells]
+    set root_cell [pin_gcell $driver $gcell $cells]
     if {$root_cell eq ""} {
       incr skipped
       continue
@@ -132,7 +116,7 @@ proc route_repeaters {min_um span_um master_name {edge_um 150}} {
     # Loads by gcell; every load must be reached
     set at {}
     foreach load $loads {
-      set cell [proc_pin_cell $load $gcell $parent]
+      set cell [pin_gcell $load $gcell $parent]
       if {$cell eq ""} {
         set skip 1
         break
@@ -168,12 +152,12 @@ proc route_repeaters {min_um span_um master_name {edge_um 150}} {
         lappend feed {*}[dict get $at $cell]
       }
       if {![dict exists $places $cell]} {
-        dict set places $cell [proc_row_place $rows $cell $gcell $cell_w]
+        dict set places $cell [row_place $rows $cell $gcell $cell_w]
       }
       set place [dict get $places $cell]
       set up [dict get $parent $cell]
       if {$up ne "" && ![dict exists $places $up]} {
-        dict set places $up [proc_row_place $rows $up $gcell $cell_w]
+        dict set places $up [row_place $rows $up $gcell $cell_w]
       }
       # A wire that leaves the rows (over a bank) starts and ends at a
       # buffer, so that the crossing is a net of its own between two rows
@@ -229,7 +213,7 @@ set ::route_rep_count 0
 
 # The gcell of an instance pin: that of its centre, or else the nearest
 # of those round it, that is a key of CELLS; "" if none is
-proc proc_pin_cell {iterm gcell cells} {
+proc pin_gcell {iterm gcell cells} {
   set box [$iterm getBBox]
   set gx [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}]
   set gy [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}]
@@ -244,7 +228,7 @@ proc proc_pin_cell {iterm gcell cells} {
 
 # A place on a row inside gcell CELL for a cell WIDTH wide: {x y orient},
 # or "" where no row lies under the gcell (a macro, the notch)
-proc proc_row_place {rows cell gcell width} {
+proc row_place {rows cell gcell width} {
   lassign $cell gx gy
   if {![dict exists $rows $gy]} {
     return ""

@@ -380,6 +380,42 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r21a: r19's first global route resumed, repeaters along the routes (1,500 / 900 um)
+     - f20c86d with ROUTE_REP_MIN=1500 (a copy, 8 threads)
+     - global route (about 25 min); not routed
+     - -5.074 (global route; -0.307 where the buffers went in)
+     - -33.201
+     - +0.047
+     - 0
+     - not reached; 1,144 repeaters; slew 222, cap 63 on the estimate (baseline r21c 427, 77); 177 detoured nets (r21c 351)
+     - 
+   * - r21b: as r21a, 1,000 / 700 um
+     - f20c86d with ROUTE_REP_MIN=1000 ROUTE_REP_SPAN=700 (a copy)
+     - stopped at the stage's end (EST-0005 after the last diode pass)
+     - -0.426 where the buffers went in
+     - 
+     - 
+     - 
+     - not reached; 2,211 repeaters
+     - 
+   * - r21c: r19's first global route resumed, no repeaters (the baseline of r21a to r21d)
+     - f20c86d (a copy, 8 threads)
+     - global route (about 25 min); not routed
+     - -2.590 (global route)
+     - -7.537
+     - +0.051
+     - 0
+     - not reached; slew 427, cap 77 on the estimate; 351 detoured nets, 678 mm over their spans
+     - 
+   * - r21d: as r21a, with a repeater at each end of a bank crossing
+     - f20c86d with ROUTE_REP_MIN=1500 (a copy)
+     - stopped: closing route with congestion (GRT-0115), EST-0005 after the diode pass
+     - -0.307 where the buffers went in
+     - 
+     - 
+     - congestion
+     - not reached; 1,668 repeaters
+     - 
    * - r20: make signoff from a clean clone of 93004d0 (release 1.0)
      - 93004d0
      - flow 3 h 56 min (ECO two rounds 93 min), sign-off and checks about 2 h; SIGNOFF OPEN, 23 passed; routing, antenna, drc, lvs, electrical open; make exit 0

@@ -85,8 +85,11 @@ included in the capacitance count; detours by
                                                                                      351 detoured nets, 678 mm over their spans
    r21a             1,500 / 900     1,144 (607)        132 / 80   -0.307             -5.074 ns, TNS -33.201, hold +0.047; slew 222, cap 63;
                                                                                      177 detoured nets, 246 mm
-   r21b             1,000 / 700     2,211 (1,204)      123 / 80   -0.426             stopped: EST-0005 in the estimate after the last diode pass
-   R21D
+   r21b             1,000 / 700     2,211 (1,204)      123 / 80   -0.426             stopped: 270 antenna violations, 365 diodes, then EST-0005 in the
+                                                                                     estimate after the last diode pass
+   r21d             1,500 / 900     1,668 (610), with  128 / 80   -0.307             stopped: the closing route ended with congestion (GRT-0115),
+                    and bank edges  buffers at the                                   then 249 antenna violations, 306 diodes, EST-0005 in the estimate
+                                    bank edges                                       after them
 
 Before the buffers, each trial read 410 slew and 80 capacitance misses
 at that point of the stage. In r21a the repeaters took the slew misses
@@ -120,10 +123,15 @@ What this shows
   a third of the channels' lower tracks, the bank supply stripes take
   15 of 17 Metal5 tracks in their rows over the banks, and the core-pad
   gap is the only free street. FP-5's remaining fix, banks 5 and 6
-  turned to face the street, moves the 5/6 channel's logic into the
-  street, which is the fullest room of all; it was not tried.
+  turned to face the street, does not fit inside the outline (turned,
+  the two need 1,569 um of height where 1,537 um are free), and would
+  move the 5/6 channel's logic into the street, the fullest room of
+  all.
 
-Not taken into the flow. Next: route r21c in detail on a copy only if
-its end of stage is within 0.3 ns; otherwise measure the demand per
-channel (nets crossing each channel's cut against its tracks) before
-another floorplan or layer change.
+r21d, with a buffer at each end of a bank crossing as well, made the
+crossings nets of their own; its closing route then did not fit
+(GRT-0115, congestion) and the stage stopped. More nets in the same
+rooms is the wrong way.
+
+Not taken into the flow. The next trial gives the router more of the
+channels' lower tracks (below).
