@@ -471,7 +471,11 @@ answers it.
        nets' own routes took the estimate's slew misses from 410 to 132
        where they went in, but the closing incremental route laid the
        new bank-crossing nets round the street again (-5.074 ns at the
-       stage's end); not taken. Still open.
+       stage's end); not taken. r21e: with the global router's
+       Metal2 and Metal3 adjustments at 0.3 and 0.2 (were 0.5 and 0.35)
+       the same tree routes with no overflow, 69 detoured nets against
+       379 (103 against 692 mm) and +0.074 ns at the stage's end; in the
+       flow from commit c77d9d2, not yet routed in detail. Still open.
    * - FP-6
      - 1,236 slew and 461 capacitance misses on r3, and the ECO on the
        extraction had never reached the sign-off.
@@ -504,7 +508,9 @@ answers it.
        shorten (FP-5); still open. r20 (release 1.0, clean clone): 92,
        46 and 28 slew misses, 4 capacitance misses at slow. r21's
        repeaters along the routes (FP-5) did not hold through the
-       closing route; still open.
+       closing route. r21e (FP-5): 82 slew and 43 capacitance misses at
+       the global route's end against 352 and 83, on the estimate, not
+       yet routed; still open.
    * - FP-7
      - Removal at ``spi_cs_n`` -0.30 to -0.44 ns on r3.
      - minor

@@ -380,6 +380,24 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r21e: global route with Metal2 and Metal3 adjustments 0.3 and 0.2, from r19's tree
+     - c77d9d2 (a copy, 8 threads)
+     - global route (27 min); not routed
+     - +0.074 (global route)
+     - 0
+     - +0.051
+     - 0
+     - not reached; slew 82, cap 43 on the estimate (r21f 352, 83); 69 detoured nets, 103 mm (r21f 379, 692 mm); 10.70 m
+     - 
+   * - r21f: the same stage with the old adjustments, beside r21e (the baseline; ends where r19's did)
+     - 2838d88 (a copy, 8 threads)
+     - global route (34 min); not routed
+     - +0.008 (global route)
+     - 0
+     - +0.050
+     - 0
+     - not reached; slew 352, cap 83 on the estimate; 379 detoured nets, 692 mm; 11.48 m
+     - 
    * - r21a: r19's first global route resumed, repeaters along the routes (1,500 / 900 um)
      - f20c86d with ROUTE_REP_MIN=1500 (a copy, 8 threads)
      - global route (about 25 min); not routed

@@ -3,11 +3,12 @@ r21: full channels, and repeaters along the router's own routes
 
 r21 asks why r19's and r20's global route lays 379 nets 3 to 5.7 mm
 long for a 1 to 1.4 mm span (FP-5), the nets that carry the slew and
-capacitance misses (FP-6), and tries one fix at global route, on copies.
-None of it has been routed in detail or signed off. The flow's default
-is unchanged: the repeaters are a trial step, off unless
-``ROUTE_REP_MIN`` is set (``flow/route_global.tcl``,
-``flow/route_repeaters.tcl``).
+capacitance misses (FP-6), and tries two fixes at global route, on
+copies. Repeaters along the routes did not hold (r21a to r21d) and stay
+a trial step, off unless ``ROUTE_REP_MIN`` is set. Less Metal2 and
+Metal3 held back in the global router (r21e) took the detours and most
+of the slew misses away, and is in the flow from commit c77d9d2. None
+of it has been routed in detail or signed off.
 
 Where the room is
 -----------------
@@ -133,5 +134,36 @@ crossings nets of their own; its closing route then did not fit
 (GRT-0115, congestion) and the stage stopped. More nets in the same
 rooms is the wrong way.
 
-Not taken into the flow. The next trial gives the router more of the
-channels' lower tracks (below).
+Not taken into the flow.
+
+More of the channels' lower tracks: r21e
+----------------------------------------
+
+The global router holds back half of Metal2 and 35% of Metal3 for the
+detailed router's pin access (r2's values). In full channels that
+reserve is what sends nets round the core-pad gap. r21e runs the whole
+stage from r19's tree (``cts.odb``, identical to r20's) with 0.3 on
+Metal2 and 0.2 on Metal3, the other layers unchanged; r21f runs the
+same stage with the old values beside it, 8 threads each, and ends
+exactly where r19's stage did, so it is the baseline.
+
+.. code-block:: text
+
+                                          r21f (0.5 / 0.35, = r19)   r21e (0.3 / 0.2)
+   first route, worst setup / TNS          -4.256 / -337.2 ns          -2.666 / -39.7 ns
+   after the diode pass                     -1.982 / -10.09 ns          -0.120 / -0.59 ns
+   end of the stage, setup / TNS            +0.008 / 0 ns               +0.074 / 0 ns
+   end of the stage, hold                   +0.050 ns                   +0.051 ns
+   hold buffers in the stage                532                         409
+   slew / capacitance misses at the end     352 / 83                    82 / 43 (36 of them the output pads' board load)
+   overflow                                 0                           0
+   guides (router's total)                  11.48 m                     10.70 m
+   Metal2 / Metal3 / Metal5 used            30.7 / 28.0 / 14.4%         27.4 / 25.2 / 10.1%
+   detoured nets, over their spans          379, 692 mm                 69, 103 mm
+   stage time (beside each other)           34 min                      27 min
+
+The change is in ``flow/route_global.tcl``. What it costs the detailed
+route is not known yet: the reserve was there for pin access, and
+``signoff help closing`` reports the opposite change (more held back)
+as halving a detailed route's time on another design. The next run is
+the chain from a clean clone, which routes it.

@@ -30,7 +30,10 @@ into an empty build folder: flow 3 h 56 min, sign-off and checks about
 its ECO's second round). Since r20 the global-route stage has gained a
 trial step (repeaters along the routes, off unless `ROUTE_REP_MIN` is
 set) and a closing slew and capacitance report; with the step off the
-stage does what r20's did, though that has not been run again.
+stage does what r20's did (r21f ended the stage exactly where r19's
+did). From commit c77d9d2 the global route holds back less of Metal2 and
+Metal3 (r21e), so the flow at the head of main has not been routed in
+detail, and no figure below comes from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -101,8 +104,12 @@ What is open:
   tried at global route on copies (r21, `runs/r21.rst`), halved the
   stage's slew misses (222 against 427 on the same resumed start) but
   the closing route laid the new bank-crossing nets round the street
-  again and setup fell 2.5 ns; they are a trial step, off in the flow
-  (FP-5, FP-6).
+  again and setup fell 2.5 ns; they are a trial step, off in the flow.
+  Holding back less of Metal2 and Metal3 in the global router (0.3 and
+  0.2 in place of 0.5 and 0.35, r21e) took the same stage from 379
+  detoured nets to 69 and from 352 slew misses to 82 at +0.074 ns, with
+  no overflow. That change is in the flow from commit c77d9d2 and has
+  not yet been routed in detail or signed off (FP-5, FP-6).
 - The ECO's routes leave markers: 451 after round 1, 587 after round 2
   on r20 (109 on r19), and the routing check's 91 shorts, LVS's 47
   shorts and DRC's 7 markers sit at them. A third round on a copy of r19 left 30 markers and 13
