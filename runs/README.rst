@@ -381,7 +381,7 @@ Area is the standard-cell area.
      - not reached
      - 
    * - r21e: global route with Metal2 and Metal3 adjustments 0.3 and 0.2, from r19's tree
-     - c77d9d2 (a copy, 8 threads)
+     - 2838d88 with Metal2 0.3 and Metal3 0.2, the values of c77d9d2 (a copy, 8 threads)
      - global route (27 min); not routed
      - +0.074 (global route)
      - 0
