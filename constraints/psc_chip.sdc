@@ -138,10 +138,12 @@ if {$psc_mode eq "flow"} {
   # case analysis, so its paths into the clock and reset muxes are not timed.
   set_false_path -from [get_ports test_mode]
 
-  # scan_en changes only with the shift clock at 40 ns, where the shift mode
-  # times it. Its setup at the functional period is left out here, so that
-  # repair does not build the 11,000-load enable tree for 90 MHz (the
-  # falling-edge display flops left it 2.2 ns); its hold stays checked.
+  # scan_en changes only with the shift clock at 40 ns. The shift sign-off
+  # mode times it to every scan enable pin, for setup and hold; the func
+  # mode holds it at 0. Its setup at the functional period is left out
+  # here, so that repair does not build the 11,000-load enable tree for
+  # 90 MHz (the falling-edge display flops left it 2.2 ns); its hold stays
+  # checked.
   set_false_path -setup -from [get_ports scan_en]
 
   # scan_in likewise feeds only the chain heads, which shift at 40 ns; the
