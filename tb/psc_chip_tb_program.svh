@@ -62,11 +62,13 @@ endtask
 // Longest fan: from a spoke's last beat to the first STATUS read that shows
 // raster_idle and whose command byte completed at least 40 core cycles after
 // that beat (the handover and wedge setup come before the fan is busy). A fan
-// over the limit, the specification's W, fails the run.
+// over the limit, the specification's W, fails the run. The figure is the
+// longest fan of every measurement so far in the run.
+int wedge_longest = 0;
+
 task automatic measure_wedges(input int count, input int limit);
   int first;
   int done;
-  int longest;
   int cycles;
   bit measured [SPOKES_MAX];
   logic [15:0] value;
@@ -75,7 +77,6 @@ task automatic measure_wedges(input int count, input int limit);
   for (int k = 0; k < SPOKES_MAX; k++)
     measured[k] = 1'b0;
   done = 0;
-  longest = 0;
   while (done < count) begin
     read_status(value, command_time);
     for (int k = first; k < first + count; k++) begin
@@ -89,11 +90,11 @@ task automatic measure_wedges(input int count, input int limit);
         fail($sformatf("spoke %0d: fan took %0d core cycles, over the limit of %0d", k, cycles, limit));
       measured[k] = 1'b1;
       done++;
-      if (cycles > longest)
-        longest = cycles;
+      if (cycles > wedge_longest)
+        wedge_longest = cycles;
     end
   end
-  $display("FIGURE wedge_cycles %0d", longest);
+  $display("FIGURE wedge_cycles %0d", wedge_longest);
 endtask
 
 // Fan times between step interrupts. The step status is set a fixed number of

@@ -59,7 +59,7 @@ NO_FRAME = 0xFFFF
 BASE_CTRL = m.RASTER_EN
 
 # W, the longest fan in core cycles (design specification, section Wedge time)
-FAN_LIMIT = 2341
+FAN_LIMIT = 3077
 
 # Core cycles between the step interrupts of each chain of run fans, in program
 # order, measured on the frozen RTL with bench run test=fans. The specification
@@ -343,7 +343,7 @@ def workload():
     sc.start(spp=0x05A8)
     sc.load_table()
     sc.write(m.IRQ_ENABLE, m.IRQ_DROP)
-    sc.step("full spokes back to back at the diagonals")
+    sc.step("full spokes back to back at the diagonals, fans of one and two counts")
     azimuths = []
     for centre in (1024, 3072, 5120, 7168):
         a = centre - 3
@@ -354,6 +354,24 @@ def workload():
         sc.spoke(a, beats=2048, preload=False)
     sc.emit(OP_MEASURE, (FAN_LIMIT << 16) | len(azimuths),
             f"measure each fan from its last beat to raster_idle, at most {FAN_LIMIT} cycles")
+    # The widest fans, 240 to 255 counts, across each diagonal. The first
+    # spoke of each pair is a step back or a jump and draws one count. 0x5A8
+    # is the largest SPP whose 2,048 samples reach the frame corner at 45
+    # degrees; 0x6A0 gave the longest polled fan of SPP 0x480 to 0x7F0 in
+    # steps of 0x10 (tests/cases/wedge_sweep.py).
+    sc.write(m.MAX_STEP, 0x00FF)
+    for spp in (0x05A8, 0x06A0):
+        sc.write(m.SPP, spp)
+        sc.step(f"full spokes back to back, fans of 240 to 255 counts across the diagonals, SPP 0x{spp:03X}")
+        azimuths = []
+        for centre in (1024, 3072, 5120, 7168):
+            for width in (255, 250, 245, 240):
+                base = centre - width // 2
+                azimuths += [base, base + width]
+        for a in azimuths:
+            sc.spoke(a, beats=2048, preload=False)
+        sc.emit(OP_MEASURE, (FAN_LIMIT << 16) | len(azimuths),
+                f"measure each fan from its last beat to raster_idle, at most {FAN_LIMIT} cycles")
     sc.wait_idle()
     sc.read(m.DROP_COUNT, 0)
     sc.read(m.STEP_COUNT)
