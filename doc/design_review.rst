@@ -66,8 +66,11 @@ runs pass at commit 9d3a453.
        against 3,690; a workload at 8 samples a pixel would not show it.
      - serious
      - ``LANES`` is 2 or 3; the workload runs full spokes at 45 degrees to
-       the frame corner; the shortest spoke without drops is stated.
-     - ``test=workload``: ``FIGURE wedge_cycles`` 2,341 of 3,690
+       the frame corner, in fans of one and two counts and of 240 to 255
+       counts; the shortest spoke without drops is stated.
+     - ``test=workload``: ``FIGURE wedge_cycles`` 3,077 of 3,690 (fans of
+       240 to 255 counts; 2,370 on fans of one and two counts), N_MIN
+       1,713 samples
    * - DR-6
      - A table of sin(k x 90/2,048) cannot hold sin 90, so the heading line
        and the other three axes draw empty or full boxes every turn.

@@ -199,7 +199,9 @@ A spoke is a beat with ``vid_valid`` and ``vid_spoke_start`` high (header
 0), the next beat with ``vid_valid`` high (header 1), and then range
 samples, one per beat with ``vid_valid`` high, until the next beat with
 ``vid_spoke_start``. Beats with ``vid_valid`` low are ignored.
-``vid_spoke_start`` without ``vid_valid`` is ignored.
+``vid_spoke_start`` without ``vid_valid`` is ignored. A beat with
+``vid_valid`` and ``vid_spoke_start`` high is always a header 0; the spoke
+that it ends has ``n = 0``.
 
 .. list-table::
    :header-rows: 1
@@ -266,16 +268,21 @@ rises. Bits are sent most significant first.
 ``spi_miso`` is 0 outside the data bits of a read. A write takes effect
 when its 16th data bit has been sampled, even if ``spi_cs_n`` rises right
 after that edge (at least 1 ns later). Bits after the last complete group
-are ignored. A frame that was already running when ``rst_n`` rose is
-ignored to its end: the chip decodes only frames that start after it has
-seen ``spi_cs_n`` high. Read data is the register's value when the command
-byte completes, except that counters and status are copied within 33.3 ns
+are ignored. A frame that clocked a bit before ``rst_n`` rose is ignored
+to its end. A frame whose ``spi_cs_n`` fell earlier but whose first
+``spi_sck`` edge comes after the rise is decoded or ignored whole. Read
+data is the register's value when the command byte completes, except that counters and status are copied within 33.3 ns
 of the frame's first ``spi_sck`` edge and held to the end of the frame.
 
 Registers
 ---------
 
 All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+Bits outside the fields read 0 and ignore writes. ``SINE_DATA`` reads 0.
+
+A fan takes ``SPP`` and ``MAX_STEP`` when wedge setup takes its spoke, and
+reads its four sine table entries within about 10 core cycles after that.
+The host writes the sine table only while ``raster_en`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +309,9 @@ All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
      - R
      - 0x0000
      - bit 0 ``clear_done``: the clear pass after ``rst_n`` has finished;
-       bit 1 ``raster_idle``: no fan in progress; bit 2 ``vid_idle``: the
-       video input has left its reset and has no spoke in progress
+       bit 1 ``raster_idle``: no fan is being set up or drawn and no
+       block waits in the merge register; bit 2 ``vid_idle``: the video
+       input has left its reset and has no spoke in progress
    * - 0x03
      - ``IRQ_STATUS``
      - R, W1C
@@ -379,6 +387,10 @@ lines. ``disp_line_start`` is high with the first pair of every line, and
 ``disp_frame_start`` also with the first pair of line 0. Outside active
 pixels ``disp_data`` is 0. When ``disp_en`` falls the current frame is
 finished; when it rises a new frame starts after at most one line time.
+With ``disp_en`` at 1, the first frame starts within one line time after
+the clear pass ends. A write to ``H_BLANK`` or ``V_BLANK`` applies at once:
+the blanking interval in which it lands lasts between the old and the new
+length.
 
 Each pixel shows the frame contents as they stand when its word is read,
 about 16 to 64 core cycles before it appears. A read that meets a write to
@@ -397,6 +409,13 @@ display frame start. The pass visits every word of the frame once and
 sets each pixel to ``max(pixel - step, 0)``. A pass takes at least 16,384
 core cycles, less than one frame. A frame start during a pass does not
 start another.
+
+The first pass starts at the P-th display frame start after the write
+that makes the period non-zero. A write that changes one non-zero period
+to another keeps the frame count, so the next pass starts within P frame
+starts. A write to ``DECAY`` during a pass applies from the next pass: the
+running pass keeps its step and finishes, also when the period is written
+0.
 
 Resets
 ------
@@ -432,6 +451,11 @@ clear pass has finished. After ``rst_n`` or ``vid_reset`` ends, the video
 input ignores every beat up to the next header 0, so a spoke cut by the
 reset is neither drawn nor counted as dropped. ``STATUS.raster_idle`` and
 ``STATUS.vid_idle`` show when a unit has finished its reset.
+
+By its definition in Registers, ``STATUS.raster_idle`` also reads 1 for
+one core cycle between two fans, for up to about 12 core cycles after a spoke's last beat
+before its handover reaches the rasterizer, and while ``CTRL.raster_reset``
+is held once the rasterizer has stopped.
 
 The chip comes out of reset at most 100 ns after ``rst_n`` rises. Until
 then it may still act as in reset: an SPI frame whose ``spi_cs_n`` falls

@@ -399,25 +399,41 @@ the 7-cycle pipeline tail. Only the window stalls depend on the data. They
 are largest when the fan is covered from the centre to the corner, because
 each row group must then fetch the words of its covered blocks anew.
 
-The sustained workload run of the testbench draws full spokes at the worst
-azimuths with the range reaching the corner and prints ``FIGURE
-wedge_cycles`` W, the longest fan from the handover to its last block
-written, in core cycles. It must stay below 3,690 cycles.
+W is the longest fan, counted from the edge at which the chip samples the
+last beat of a spoke to the fan's last block written. It must stay below
+3,690 core cycles. The sustained workload run of the testbench draws full
+spokes back to back across the four diagonals: fans of one and two counts
+at ``SPP`` 0x5A8, then fans of 240 to 255 counts (``MAX_STEP`` 255) at
+``SPP`` 0x5A8, at which the 2,048 samples just reach the frame corner at
+45 degrees, and at 0x6A0. It prints ``FIGURE wedge_cycles``, the
+longest fan by polling: from the spoke's last beat to the end of the command
+byte of the first ``STATUS`` read that shows ``raster_idle``. The chip copies
+``STATUS`` at the read's first ``spi_sck`` edge, 36 core cycles before that
+byte ends. When ``raster_idle`` rises, the fan's last block has left the
+merge register and waits at most for four queued updates and the 7-cycle
+bank pipeline, under 36 cycles with the display and decay off, as in this
+run. The polled figure therefore lies above W, by up to one ``STATUS`` read
+(about 112 core cycles). The wide fans take longer than the narrow ones
+because the sample window stalls grow with the covered area, while the
+45 degree box is the same for every width. A sweep of ``SPP`` from 0x480
+to 0x7F0 in steps of 0x10 (``tests/cases/wedge_sweep.py``, the wide part
+of the workload alone) gave its longest polled fan, 3,076 cycles, at 0x6A0
+and 0x6C0, and fans of one count up to 2,383 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - W, longest fan (``FIGURE wedge_cycles``)
-     - 2,341 core cycles, bench run ``test=workload`` at commit 9d3a453
-   * - N_MIN, shortest spoke served without drops
-     - 1,304 samples, from W by the rule below
+   * - W, fans of up to 255 counts, polled (``FIGURE wedge_cycles``)
+     - 3,077 core cycles, bench run ``test=workload`` at commit ab8ebff
+   * - N_MIN, shortest spoke served without drops at any fan width
+     - 1,713 samples, from W by the rule below
+   * - longest fan of one or two counts, polled
+     - 2,383 core cycles (the sweep; 2,370 in the workload run), which
+       gives 1,327 samples by the same rule
 
-W is counted from the edge at which the chip samples the last beat of a
-spoke to the first ``STATUS`` read that shows ``raster_idle``. It is an
-upper bound, because the status is polled over SPI, and it leaves 1,349
-cycles of the spoke time unused.
+W leaves 613 cycles of the spoke time unused.
 
 Shortest spoke. A spoke of n samples lasts n + 2 beats, or 1.8 (n + 2)
 core cycles. A short spoke ends at the next header 0, and that header 0
@@ -451,7 +467,7 @@ every azimuth and range when::
 
     1.8 (n + 2) >= W + 9,      that is      N_MIN = ceil((W + 9) / 1.8) - 2
 
-With W = 2,341 this gives ceil(1,305.6) - 2 = 1,304 samples. For full
+With W = 3,077 this gives ceil(1,714.4) - 2 = 1,713 samples. For full
 spokes the rule reads W + 9 <= 3,690.
 
 Clocks
@@ -587,10 +603,14 @@ sample taken after reset. A two-bit settle register, cleared by the core
 reset, marks when the synchronizer holds such a sample, because it comes out
 of reset showing no frame.
 
-When ``rst_n`` rises in the middle of a frame, the frame logic leaves reset
-on an edge unrelated to ``spi_sck`` and may count wrongly, but the frame
-flag stays set to the end of that frame, so the port is not armed, nothing
-of the frame is written and ``spi_miso`` stays 0. After ``rst_n`` rises the
+When ``rst_n`` rises in the middle of a frame that has clocked a bit, the
+frame logic leaves reset on an edge unrelated to ``spi_sck`` and may count
+wrongly, but the frame flag stays set to the end of that frame, so the port
+is not armed, nothing of the frame is written and ``spi_miso`` stays 0. A
+frame whose ``spi_cs_n`` fell before the rise but whose first ``spi_sck``
+edge comes after it counts from that edge, since the frame logic has left
+reset by then, and sets the flag there. It is ignored whole if that edge
+comes before the port is armed, and decoded whole if it comes after. After ``rst_n`` rises the
 core reset is released within 22.2 ns, the flag synchronizer takes its
 first sample after reset by 33.3 ns, and the port is armed by 55.6 ns,
 inside the 100 ns that the interface specification allows before the first
@@ -634,7 +654,8 @@ including the blocks in the lane output and merge registers. Updates that
 have reached a per-bank queue in ``xbar`` count as accepted by the frame
 banks and are written as usual. ``xbar`` and ``bank_ctrl`` never see the
 rasterizer reset, so a scan-out read or a decay access in flight is never
-cut short, and ``STATUS.raster_idle`` rises once the queues hold no update.
+cut short. ``STATUS.raster_idle`` rises once the merge register is empty,
+while blocks in the ``xbar`` queues may still wait to be written.
 After ``rst_n`` the decay unit runs one clear pass over all 16,384 words
 while ``disp_valid`` stays low, because the banks power up with unknown
 data, and the host enables drawing once it has loaded the sine table.
@@ -961,15 +982,20 @@ Without it the first global route overflowed by about 36,000 over banks
 3 to 5 and the notch (run record Routing: first global route of the full
 design). The notch is blocked on every routing layer, since it is kept
 for the analog group's blocks. The global router runs below the capacity
-of Metal2 (0.5) and Metal3 (0.35), which hold the cells' pin access, and
+of Metal2 (0.3) and Metal3 (0.2), which hold the cells' pin access, and
 at 0.1 on the layers above.
 
 Scan
 ----
 
 All flops are scan flops on four chains of about equal length, stitched in
-placement order. ``scan_en`` is timed in ``func`` and held only by case
-analysis in the sign-off modes. In ``shift`` (25 MHz) ``test_mode``
+placement order. ``scan_en`` is timed in the ``shift`` sign-off mode, at
+40 ns for setup and hold at every corner, from the pad through its buffer
+tree to the enable pin of every scan flop; there only ``test_mode`` is held
+by case analysis, so the flops' functional inputs are timed at 40 ns as
+well. The ``func`` mode holds ``scan_en`` at 0. The flow times its hold
+only, since its setup at 11.1 ns would build the enable tree for 90 MHz.
+In ``shift`` (25 MHz) ``test_mode``
 selects ``clk_core`` in front of the ``vid_clk`` and ``spi_sck`` trees.
 Those trees are shorter than the core tree, so their flops shift earlier,
 and a hop from them into a core flop would fail hold at the fast corner.

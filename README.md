@@ -42,7 +42,7 @@ detail, and no figure below comes from it.
 | Shift mode, 25 MHz | setup met | met (+3.371 ns at slow, a recovery check) | r20, sign-off |
 | Slew and capacitance | no miss | slew on 92, 46 and 28 pins at slow, typical and fast (worst `wire14502/A` 4.598 ns against 2.507 ns), capacitance on 4 pins at slow (worst 646.4 fF against 600 fF), none at typical and fast; fanout met | r20, sign-off |
 | Antennas | none | 25 nets (worst cumulative ratio 408.4 against 200) | r20, sign-off |
-| Wedge time, worst fan | at most 3,690 core cycles | 2,341 | sign-off bench, test=workload |
+| Wedge time, worst fan | at most 3,690 core cycles | 3,077 (fans of 240 to 255 counts, polled; N_MIN 1,713 samples) | bench run test=workload at commit ab8ebff |
 | Planned size | 64,000 cells, 96,000 at most | size check PASS | r20, sign-off |
 | Utilization of the core left by notch, macros, halos | 53% at the start | 70.0% routed | r20, `make check-layout` |
 | Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.084 to 3.473 ns at slow, spread 0.361 ns; 1.266 to 1.462 ns at fast, spread 0.181 ns | r20, `make clock-report` |
