@@ -125,8 +125,10 @@ Port timing
 -----------
 
 The constraints define two modes. ``func`` holds ``test_mode`` and
-``scan_en`` at 0, and ``shift`` holds both at 1 and runs only ``clk_core``,
-at 40 ns. Delays are outside the chip, against the rising edge of the
+``scan_en`` at 0. ``shift`` holds ``test_mode`` at 1, runs only
+``clk_core``, at 40 ns, and leaves ``scan_en`` free, so that the enable is
+timed to every scan flop and the flops' functional inputs are timed at
+40 ns as well. Delays are outside the chip, against the rising edge of the
 reference clock, with the minimum first. Every input is driven as by a
 ``sg13g2_buf_4`` and every output drives 10 pF.
 
@@ -160,9 +162,13 @@ reference clock, with the minimum first. Every input is driven as by a
      - output delay 0 to 3.333 ns against ``clk_core``, held low by
        ``test_mode``
      - output delay 0 to 12 ns against ``clk_core``
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - constant 0
      - constant 1
+   * - ``scan_en``
+     - constant 0
+     - input delay 0 to 12 ns against ``clk_core``, to the enable pin of
+       every scan flop
    * - ``rst_n``
      - at most 11.1 ns from the pin to the reset synchronizers, no hold or
        removal check
@@ -250,8 +256,11 @@ while ``scan_en`` is 1, at up to 25 MHz, so one load takes about
 3,202 x 40 ns = 128 us. A lockup latch sits at each hop between clock
 trees, and the falling-edge display registers stand at the head of a
 chain. The SRAMs are not in the chains, and their BIST inputs are tied
-inactive. A capture cycle (``scan_en`` 0 with ``test_mode`` 1) is not one
-of the timed modes, so its timing has not been checked.
+inactive. ``scan_en`` may change 0 to 12 ns after a ``clk_core`` edge; the
+``shift`` mode times it from the pin through its buffer tree to every
+scan flop's enable for setup and hold at 40 ns, and with it free also
+times the functional inputs of every flop at 40 ns with ``clk_core`` on
+every tree, which is the timing of a capture cycle at 25 MHz.
 
 Northeast quarter
 -----------------

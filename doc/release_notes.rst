@@ -66,4 +66,31 @@ Each stands in ``signoff/pending`` with its figure, and in the README:
 - Mutants 19, 106 and 108 survive the bench (``runs/mutants.rst``).
 - The design holds 2.3 times the planned 32,000 cells, so the die is
   3.93 mm rather than about 3.6 mm.
+- ``scan_en`` is timed in no sign-off mode of this release: ``func``
+  holds it at 0 and ``shift`` at 1 by case analysis, so neither checks the
+  enable from the pin through its buffer tree to the scan flops, and
+  ``shift`` does not time the flops' functional inputs (a capture
+  cycle).
+- The rows of ``signoff/pending`` are keyed on whole checks (routing,
+  antenna, drc, lvs, electrical), so a new failing item of one of those
+  checks would read as open rather than fail.
+
+Since 1.0
+---------
+
+Changes on main after the release, not yet in a release and not yet
+signed off:
+
+- The ``shift`` mode leaves ``scan_en`` free (only ``test_mode`` is held
+  by case analysis), so the enable is timed to every scan flop at 40 ns
+  and the functional inputs are timed at 40 ns as well.
+- The global route holds back 0.3 of Metal2 and 0.2 of Metal3 (0.5 and
+  0.35 in 1.0).
+- The workload run of the bench draws fans of 240 to 255 counts across
+  each diagonal: W is 3,077 core cycles and N_MIN 1,713 samples (2,341
+  and 1,304 in 1.0, from fans of one and two counts).
+- The interface specification states the behaviour of ``raster_idle``, of
+  SPI frames across the rise of ``rst_n``, of writes to ``DECAY``,
+  ``H_BLANK`` and ``V_BLANK``, of a header 0 where header 1 is due, of the
+  table and fan registers, and of unused register bits.
 

@@ -33,13 +33,21 @@ set) and a closing slew and capacitance report; with the step off the
 stage does what r20's did (r21f ended the stage exactly where r19's
 did). From commit c77d9d2 the global route holds back less of Metal2 and
 Metal3 (r21e), so the flow at the head of main has not been routed in
-detail, and no figure below comes from it.
+detail, and no figure below comes from it. From commit 3e554e2 the
+`shift` sign-off mode leaves `scan_en` free, so that the enable is timed
+to every scan flop; r20's sign-off held it at 1 by case analysis, so its
+`shift` figures below hold no path from `scan_en`, and its functional
+inputs were not timed in `shift` either. The layout run that will be
+signed off with these constraints, r22, has not reached sign-off (see
+Status). The wedge time comes from the bench alone and is of the head
+of main.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.218 ns, TNS 0; typical +2.137, fast +2.080 ns | r20, sign-off |
 | Hold, every mode and corner | 0 ns | met: worst +0.078 ns at fast in both modes; +0.317 and +0.192 ns at slow in func and shift; removal and recovery met | r20, sign-off |
-| Shift mode, 25 MHz | setup met | met (+3.371 ns at slow, a recovery check) | r20, sign-off |
+| Shift mode, 25 MHz | setup met | met (+3.371 ns at slow, a recovery check), with `scan_en` held at 1 | r20, sign-off |
+| Scan enable, shift mode | timed from the pin to every scan flop at 40 ns, setup and hold, at every corner | not yet timed in any sign-off: the constraint is in from commit 3e554e2, r22 has not reached sign-off | none yet |
 | Slew and capacitance | no miss | slew on 92, 46 and 28 pins at slow, typical and fast (worst `wire14502/A` 4.598 ns against 2.507 ns), capacitance on 4 pins at slow (worst 646.4 fF against 600 fF), none at typical and fast; fanout met | r20, sign-off |
 | Antennas | none | 25 nets (worst cumulative ratio 408.4 against 200) | r20, sign-off |
 | Wedge time, worst fan | at most 3,690 core cycles | 3,077 (fans of 240 to 255 counts, polled; N_MIN 1,713 samples) | bench run test=workload at commit ab8ebff |
