@@ -528,6 +528,35 @@ answers it.
      - ``flow/image.py`` draws no instance names and labels the SRAMs by
        role; ``make picture`` runs after the GDS in the chain.
      - ``make picture`` on r10's final layout, in the README (closed)
+   * - FP-9
+     - ``scan_en`` was timed in no sign-off mode: ``func`` held it at 0 and
+       ``shift`` at 1 by case analysis, so no report checked the enable
+       tree to the scan flops, and the flow checked only its hold.
+     - serious
+     - ``shift`` leaves ``scan_en`` free and holds only ``test_mode``, so
+       the enable is timed at 40 ns for setup and hold at every corner,
+       and the flops' functional inputs (a capture cycle) are timed at
+       40 ns as well.
+     - ``constraints/psc_chip_shift.sdc`` from commit 3e554e2; no sign-off
+       has run with it yet (open)
+   * - FP-10
+     - W and N_MIN came from fans of one and two counts; fans of 240 to 255
+       counts across a diagonal take longer (the window stalls grow with
+       the covered area), so spokes of N_MIN samples could be dropped.
+     - serious
+     - The workload draws fans of 240 to 255 counts across each diagonal
+       at ``SPP`` 0x5A8 and 0x6A0, and W and N_MIN are taken from it.
+     - ``test=workload`` at commit ab8ebff: W 3,077 cycles, N_MIN 1,713
+       samples; ``tests/cases/wedge_sweep.py`` over ``SPP`` 0x480 to 0x7F0:
+       longest 3,076 (closed)
+   * - FP-11
+     - The open rows of ``signoff/pending`` for routing, antenna, DRC, LVS
+       and electrical were keyed on whole checks, so a new failing item
+       of one of them would read as open and not fail.
+     - minor
+     - Each row keyed on the item that fails, with the figure of the run
+       signed off.
+     - not yet done: the rows are rewritten from the next sign-off (open)
 
 Reset tests
 -----------
