@@ -366,6 +366,9 @@ passes only if both fail.
 
 The views were built from r19's final files, after its second ECO round
 (``runs/r19.rst``; 13 files, each read back by the tool that uses it).
+They were written with the constraints of that time, whose ``shift`` mode
+held ``scan_en`` at 1, so their ``shift`` SDC is that older file and
+their ``shift`` models have no arc from ``scan_en``.
 The four models agree with flat timing of the same ports on every arc
 (93 in ``func``, 99 in ``shift``) within 0.005 ns. r19 is not signed
 off (see Status), so these views describe a layout with open routing,
@@ -380,12 +383,13 @@ Status
 ------
 
 The README states whether the block is signed off and gives the figures
-of the latest runs. r19 is the latest layout with a whole sign-off. It
-meets setup and hold in both modes at every corner (``func`` at slow
-+0.331 ns, hold +0.080 ns at fast), and misses the slew limit on 86
-pins and the capacitance limit on 5 at slow, and the antenna ratio on 26
-nets; its routing, LVS and DRC fail on shorts that the ECO's routes
-left (87 routing shorts, 49 LVS shorts, 7 DRC markers). The
+of the latest runs. r20 (release 1.0) is the latest layout with a whole
+sign-off. It meets setup and hold in both modes at every corner
+(``func`` at slow +0.218 ns, hold +0.078 ns at fast), with ``scan_en``
+held at 1 in ``shift``, so the enable was not timed. It misses the slew
+limit on 92 pins and the capacitance limit on 4 at slow, and the antenna
+ratio on 25 nets; its routing, LVS and DRC fail on shorts that the ECO's
+routes left (91 routing shorts, 47 LVS shorts, 7 DRC markers). The
 SRAM timing is taken from the macros' Liberty models and their layout is
 an abstract until the GDS is merged, so every SRAM figure is an
 estimate.
