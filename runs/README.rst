@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r22: make signoff from a clean clone of 3e554e2 (adjustments 0.3 and 0.2, scan_en free in shift)
+     - 3e554e2
+     - detailed route, stopped in its pass 8 by the session's end; not signed off
+     - +0.075 (global route)
+     - 0
+     - +0.050
+     - 0
+     - router 2,010 after pass 7 (r19: 179); 8.63 m after pass 5
+     - 
    * - r21e: global route with Metal2 and Metal3 adjustments 0.3 and 0.2, from r19's tree
      - 2838d88 with Metal2 0.3 and Metal3 0.2, the values of c77d9d2 (a copy, 8 threads)
      - global route (27 min); not routed
@@ -506,6 +515,10 @@ Records:
 - r16: the second ECO round and the whole sign-off
 - r15b and r17: the global route's closing routes, and placement sized for routed wires
 - r18: the chain from synthesis on a new machine, to the detailed route and a first ECO round
+- r19: a diode pass and one more repair at the global route
+- r20: make signoff from a clean clone, the release run
+- r21: full channels, and repeaters along the router's own routes
+- r22: the flow with the new global-route adjustments and the shift mode's scan_en
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -97,8 +97,27 @@ r20 repeats r19 (`runs/r19.rst`) exactly up to the ECO's first round;
 its second round, run in one session, left 587 router markers where
 r19's, resumed from a saved round, left 109.
 
+r22 (`runs/r22.rst`) is `make signoff` in a clean clone of commit
+3e554e2: the new global-route adjustments and the `shift` mode that
+times `scan_en`. It has not reached sign-off: its detailed route was
+stopped by the session's end during pass 8, with 2,010 violations after pass 7 (r19:
+179), mostly Metal4 and Metal5 shorts that fall slowly, and 8.63 m of
+wire (r19: 9.13 m); it runs again from its saved global route. On this
+machine (15 cores at 2.0 GHz) the stages take 1.5 to 2 times as long as
+on r20's (placement 21 min, clock tree 41 min, global route 34 min), so
+the chain from a clean clone would take ten hours or more here (an
+estimate from the stages run). Its global
+route repeats r21e (+0.075 ns, no overflow). A probe on its global
+route's database with the placement estimate gave the enable +3.77 ns
+of setup at slow and +0.11 ns of hold at fast in `shift`, and no hold
+miss that the old constraints did not also show.
+
 What is open:
 
+- `scan_en` has not yet been timed by a sign-off: the `shift` mode that
+  times it (commit 3e554e2) waits for r22's sign-off (FP-9).
+- The rows of `signoff/pending` are still keyed on whole checks; they
+  are to be keyed on the failing items from r22's sign-off (FP-11).
 - Slew and capacitance (92 and 4 pins at slow on r20). Most of the nets
   run between the bottom channel and the bank 5/6 channel and are routed
   3 to 5.4 mm for a 1.4 mm span (`net14502` 5,268 um). The global route
@@ -117,7 +136,9 @@ What is open:
   0.2 in place of 0.5 and 0.35, r21e) took the same stage from 379
   detoured nets to 69 and from 352 slew misses to 82 at +0.074 ns, with
   no overflow. That change is in the flow from commit c77d9d2 and has
-  not yet been routed in detail or signed off (FP-5, FP-6).
+  not yet been routed to its end or signed off: r22's detailed route
+  left 2,010 violations after pass 7, against 179 for r19's at that
+  pass (FP-5, FP-6).
 - The ECO's routes leave markers: 451 after round 1, 587 after round 2
   on r20 (109 on r19), and the routing check's 91 shorts, LVS's 47
   shorts and DRC's 7 markers sit at them. A third round on a copy of r19 left 30 markers and 13
