@@ -24,16 +24,15 @@ source $platform/setRC.tcl
 # banks, after 31 minutes and 13.1 m of wire (r2: 11.4 m). A second try
 # with 0.65 on Metal2 alone still overflowed 33 edges on Metal3 and Metal5
 # after 24 minutes and 12.5 m: with less Metal2 the router changes layer
-# more often. r2's adjustments (0.5 and 0.35) then stood until r21, where
-# the full street and channels sent 379 nets round by the core-pad gap
-# (692 mm over their spans) and left 352 slew misses at the stage's end.
-# With 0.3 and 0.2 the same placement and tree routed with no overflow,
-# 10.70 m against 11.48 m, 69 detoured nets (103 mm) and 82 slew misses,
-# at +0.074 ns (runs/r21.rst, r21e against r21f). Not yet routed in
-# detail with these values.
+# more often. r2's adjustments (0.5 and 0.35) stand. With 0.3 and 0.2
+# (runs/r21.rst, r21e) the same placement and tree routed globally with
+# 69 detoured nets against 379 and 82 slew misses against 352, but the
+# detailed route of that guide set (runs/r22.rst) still held 2,010
+# violations after 8 passes, mostly Metal4 and Metal5 shorts, where r19's
+# held 179, and it was stopped.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 # TopMetal1 is the only vertical layer over the banks, so the crossings
