@@ -478,13 +478,16 @@ answers it.
        Metal2 and Metal3 adjustments at 0.3 and 0.2 (were 0.5 and 0.35)
        the same tree routes with no overflow, 69 detoured nets against
        379 (103 against 692 mm) and +0.074 ns at the stage's end; in the
-       flow from commit c77d9d2. r22 (``runs/r22.rst``, the flow at
+       flow from commit c77d9d2 to 4b2cdb8. r22 (``runs/r22.rst``, the flow at
        3e554e2 from an empty build folder) repeats r21e at the global
        route; its detailed route, not finished, left more violations
        pass by pass than r19's (97,921, 54,063, 51,501, 7,760, 3,596,
        2,725, 2,292 and 2,010 against 75,891, 29,151, 27,918, 2,166, 773,
        528, 272 and 179), two thirds of them on Metal4 and Metal5, with
-       8.63 m of wire after pass 5 against r19's 9.13 m. Still open.
+       8.63 m of wire after pass 5 against r19's 9.13 m. Commit 4b2cdb8
+       set 0.5 and 0.35 again; r23 (``runs/r23.rst``) routes with them
+       to 2 markers after 20 passes, 9.11 m, with the detours of r19.
+       Still open.
    * - FP-6
      - 1,236 slew and 461 capacitance misses on r3, and the ECO on the
        extraction had never reached the sign-off.

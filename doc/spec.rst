@@ -982,7 +982,7 @@ Without it the first global route overflowed by about 36,000 over banks
 3 to 5 and the notch (run record Routing: first global route of the full
 design). The notch is blocked on every routing layer, since it is kept
 for the analog group's blocks. The global router runs below the capacity
-of Metal2 (0.3) and Metal3 (0.2), which hold the cells' pin access, and
+of Metal2 (0.5) and Metal3 (0.35), which hold the cells' pin access, and
 at 0.1 on the layers above.
 
 Scan

@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r23: make signoff in r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree
+     - 4b2cdb8 (stages to the tree: 3e554e2, the same sources)
+     - detailed route (7,898 s), ECO running when recorded; not signed off
+     - +0.304 (detailed route, extracted); +0.060 at global route
+     - 0
+     - +0.051 (global route); 6 endpoints, -0.451 (ECO's reading of the detailed route)
+     - 0
+     - 2 router markers after 20 passes (r19: 2); 74 antenna nets, 188 slew, 65 capacitance (flow, output pads included); 9.11 m
+     - 
    * - r22: make signoff from a clean clone of 3e554e2 (adjustments 0.3 and 0.2, scan_en free in shift)
      - 3e554e2
      - detailed route, stopped in its pass 8 by the session's end; not signed off
@@ -519,6 +528,7 @@ Records:
 - r20: make signoff from a clean clone, the release run
 - r21: full channels, and repeaters along the router's own routes
 - r22: the flow with the new global-route adjustments and the shift mode's scan_en
+- r23: the global route with r19's adjustments again, to the detailed route and the ECO
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -108,3 +108,12 @@ What is open
   step is to judge, at global route, adjustments between r19's and
   r21e's or a Metal4 adjustment in the street, with the detours and the
   street's usage side by side.
+
+After r22
+---------
+
+r22's detailed route was not run again. Commit 4b2cdb8 set the
+adjustments back to 0.5 and 0.35, and r23 (``runs/r23.rst``) ran the
+global route and the detailed route again from r22's tree in the same
+clone; its detailed route ended with 2 markers after 20 passes, as
+r19's did.

@@ -1,0 +1,79 @@
+r23: the flow at 4b2cdb8, global route with the adjustments of r19 again
+=========================================================================
+
+r23 is ``make signoff`` in the clean clone of r22, pulled to commit
+4b2cdb8, on the same machine (15 cores at 2.0 GHz), started at 07:45
+UTC on 2026-12-31. Commit 4b2cdb8 sets the global router's Metal2 and
+Metal3 adjustments back to 0.5 and 0.35, since r22's detailed route on
+the guides of 0.3 and 0.2 held 2,010 violations after pass 7 where
+r19's held 179 (``runs/r22.rst``). The stage keys of synthesis to the
+clock tree are unchanged from r22 (same sources, same constraint file),
+so the run reuses r22's databases up to ``cts.odb`` (commit 3e554e2) and
+runs from the global route on. The constraint change of 3e554e2 (the
+``shift`` sign-off mode leaves ``scan_en`` free) touches no flow stage;
+the sign-off reads it.
+
+The run had not reached sign-off when this record was written; what it
+reached is below.
+
+Stage times
+-----------
+
+::
+
+   synthesis to clock tree    r22's (3,944 s on this machine)
+   global route               3,570 s  (r22: 2,046 s with 0.3 and 0.2)
+   detailed route             7,898 s  (12 threads)
+   ECO                        running (started 10:57 UTC)
+
+Global route
+------------
+
+The stage's first route reads -4.039 ns (TNS -98.9 ns) before the
+repair; it ends with no overflow, 11.51 m of guides, setup +0.060 ns,
+TNS 0, hold +0.051 ns (``reports/route_global_final.txt``), after
+695 hold buffers on the first route, four diode passes (795, 93, 24
+and 4 diodes) and a closing setup and hold repair (4 buffers, 11 sizes,
+6 hold buffers). r21f, the same stage on r19's tree with these
+adjustments on a copy, ended at +0.008 ns with 11.48 m; the closing
+slew and capacitance report lists 452 pins (r21f: 352 slew and 83
+capacitance).
+
+Detailed route
+--------------
+
+``make route`` (``flow/route.tcl``, 12 threads, end iteration 20). The
+router's violations by pass, against r19's::
+
+   r23  76,149  29,293  27,994  2,187  924  724  573  366  252  166  53  24  19  19  8  5  4  4  3  2  2
+   r19  75,891  29,151  27,918  2,166  773  528  272  179  147  115  37  20  20   9  7  7  4  5  5  2  2
+
+It ends with 2 markers, both shorts: Metal5 at (1,957.8, 2,498.1) um
+between ``net14302`` and ``net14517``, and TopMetal1 at (1,849.9,
+1,977.2) um between ``net24958`` and ``net24961``. 9.11 m of wire
+(Metal2 1.81 m, Metal3 2.60 m, Metal4 2.08 m, Metal5 2.39 m, TopMetal1
+0.24 m; r19 9.13 m). Passes 0, 1 and 2 took 33, 25 and 23 minutes. On
+its extraction (``reports/route_summary.txt``)::
+
+   router markers 2
+   antenna nets 74
+   worst slack max 0.304
+   worst slack min -2.143
+   tns max 0.000
+
+Setup is met with +0.304 ns (r19 +0.194 ns), 74 antenna nets (r19 76).
+The hold figure is, as on r19, the display outputs read with both
+corners loaded; the ECO's own reading (``eco_rounds.txt``) has 6
+endpoints under 0 at -0.451 ns worst before its first round. The flow
+counts 188 slew and 65 capacitance misses, output pads included (worst
+slew 5.32 ns at the ``upd_valid[1]`` register's input gate, against
+2.51 ns).
+
+What is open
+------------
+
+- The ECO, the GDS and the sign-off of r23. The sign-off is the first
+  to time ``scan_en`` in ``shift`` (FP-9), and its failing items give
+  the per-item rows of ``signoff/pending`` (FP-11).
+- Detours: with these adjustments the global route lays the long nets
+  round the west street again, as on r19 and r20 (FP-5, FP-6).

@@ -31,14 +31,16 @@ its ECO's second round). Since r20 the global-route stage has gained a
 trial step (repeaters along the routes, off unless `ROUTE_REP_MIN` is
 set) and a closing slew and capacitance report; with the step off the
 stage does what r20's did (r21f ended the stage exactly where r19's
-did). From commit c77d9d2 the global route holds back less of Metal2 and
-Metal3 (r21e), so the flow at the head of main has not been routed in
-detail, and no figure below comes from it. From commit 3e554e2 the
+did). Between commits c77d9d2 and 4b2cdb8 the flow held back less of Metal2 and Metal3 in
+the global route (r21e, r22); 4b2cdb8 sets r19's values again, and r23
+has taken the flow at the head of main to the detailed route and its
+ECO but not yet to sign-off, so no sign-off figure below comes from
+it. From commit 3e554e2 the
 `shift` sign-off mode leaves `scan_en` free, so that the enable is timed
 to every scan flop; r20's sign-off held it at 1 by case analysis, so its
 `shift` figures below hold no path from `scan_en`, and its functional
 inputs were not timed in `shift` either. The layout run that will be
-signed off with these constraints, r22, has not reached sign-off (see
+signed off with these constraints, r23, has not reached sign-off (see
 Status). The wedge time comes from the bench alone and is of the head
 of main.
 
@@ -47,7 +49,7 @@ of main.
 | Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.218 ns, TNS 0; typical +2.137, fast +2.080 ns | r20, sign-off |
 | Hold, every mode and corner | 0 ns | met: worst +0.078 ns at fast in both modes; +0.317 and +0.192 ns at slow in func and shift; removal and recovery met | r20, sign-off |
 | Shift mode, 25 MHz | setup met | met (+3.371 ns at slow, a recovery check), with `scan_en` held at 1 | r20, sign-off |
-| Scan enable, shift mode | timed from the pin to every scan flop at 40 ns, setup and hold, at every corner | not yet timed in any sign-off: the constraint is in from commit 3e554e2, r22 has not reached sign-off | none yet |
+| Scan enable, shift mode | timed from the pin to every scan flop at 40 ns, setup and hold, at every corner | not yet timed in any sign-off: the constraint is in from commit 3e554e2, r23 has not reached sign-off | none yet |
 | Slew and capacitance | no miss | slew on 92, 46 and 28 pins at slow, typical and fast (worst `wire14502/A` 4.598 ns against 2.507 ns), capacitance on 4 pins at slow (worst 646.4 fF against 600 fF), none at typical and fast; fanout met | r20, sign-off |
 | Antennas | none | 25 nets (worst cumulative ratio 408.4 against 200) | r20, sign-off |
 | Wedge time, worst fan | at most 3,690 core cycles | 3,077 (fans of 240 to 255 counts, polled; N_MIN 1,713 samples) | bench run test=workload at commit ab8ebff |
@@ -98,16 +100,21 @@ its second round, run in one session, left 587 router markers where
 r19's, resumed from a saved round, left 109.
 
 r22 (`runs/r22.rst`) is `make signoff` in a clean clone of commit
-3e554e2: the new global-route adjustments and the `shift` mode that
-times `scan_en`. It has not reached sign-off: its detailed route was
-stopped by the session's end during pass 8, with 2,010 violations after pass 7 (r19:
-179), mostly Metal4 and Metal5 shorts that fall slowly, and 8.63 m of
-wire (r19: 9.13 m); it runs again from its saved global route. On this
+3e554e2: the global-route adjustments of c77d9d2 and the `shift` mode
+that times `scan_en`. Its detailed route was stopped by the session's
+end during pass 8, with 2,010 violations after pass 7 (r19: 179),
+mostly Metal4 and Metal5 shorts that fall slowly, and 8.63 m of wire
+(r19: 9.13 m). Commit 4b2cdb8 sets the adjustments back to r19's, and
+r23 (`runs/r23.rst`, the same clone at 4b2cdb8, from r22's clock tree)
+ran the global route (+0.060 ns, TNS 0, hold +0.051 ns, no overflow,
+11.51 m) and the detailed route (2 markers after 20 passes, as r19's;
++0.304 ns extracted, 74 antenna nets, 9.11 m in 7,898 s); its ECO,
+GDS and sign-off follow. On this
 machine (15 cores at 2.0 GHz) the stages take 1.5 to 2 times as long as
 on r20's (placement 21 min, clock tree 41 min, global route 34 min), so
 the chain from a clean clone would take ten hours or more here (an
 estimate from the stages run). Its global
-route repeats r21e (+0.075 ns, no overflow). A probe on its global
+route repeated r21e (+0.075 ns, no overflow). A probe on its global
 route's database with the placement estimate gave the enable +3.77 ns
 of setup at slow and +0.11 ns of hold at fast in `shift`, and no hold
 miss that the old constraints did not also show.
@@ -115,9 +122,9 @@ miss that the old constraints did not also show.
 What is open:
 
 - `scan_en` has not yet been timed by a sign-off: the `shift` mode that
-  times it (commit 3e554e2) waits for r22's sign-off (FP-9).
+  times it (commit 3e554e2) waits for r23's sign-off (FP-9).
 - The rows of `signoff/pending` are still keyed on whole checks; they
-  are to be keyed on the failing items from r22's sign-off (FP-11).
+  are to be keyed on the failing items from r23's sign-off (FP-11).
 - Slew and capacitance (92 and 4 pins at slow on r20). Most of the nets
   run between the bottom channel and the bank 5/6 channel and are routed
   3 to 5.4 mm for a 1.4 mm span (`net14502` 5,268 um). The global route
@@ -135,10 +142,10 @@ What is open:
   Holding back less of Metal2 and Metal3 in the global router (0.3 and
   0.2 in place of 0.5 and 0.35, r21e) took the same stage from 379
   detoured nets to 69 and from 352 slew misses to 82 at +0.074 ns, with
-  no overflow. That change is in the flow from commit c77d9d2 and has
-  not yet been routed to its end or signed off: r22's detailed route
-  left 2,010 violations after pass 7, against 179 for r19's at that
-  pass (FP-5, FP-6).
+  no overflow. That change was in the flow from commit c77d9d2 to
+  4b2cdb8, but r22's detailed route on it left 2,010 violations after
+  pass 7, against 179 for r19's at that pass, so r19's values stand
+  again and the detours with them (FP-5, FP-6).
 - The ECO's routes leave markers: 451 after round 1, 587 after round 2
   on r20 (109 on r19), and the routing check's 91 shorts, LVS's 47
   shorts and DRC's 7 markers sit at them. A third round on a copy of r19 left 30 markers and 13
