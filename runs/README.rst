@@ -382,8 +382,8 @@ Area is the standard-cell area.
      - 
    * - r23: make signoff in r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree
      - 4b2cdb8 (stages to the tree: 3e554e2, the same sources)
-     - detailed route (7,898 s), ECO running when recorded; not signed off
-     - +0.304 (detailed route, extracted); +0.060 at global route
+     - detailed route (7,898 s), ECO round 1 (-1.218 ns, TNS -4.200, 437 router markers, 36 antenna nets); round 2 stopped in its pass 1 by the session's end; not signed off
+     - -1.218 (ECO round 1, extracted); +0.304 after the detailed route; +0.060 at global route
      - 0
      - +0.051 (global route); 6 endpoints, -0.451 (ECO's reading of the detailed route)
      - 0

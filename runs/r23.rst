@@ -24,7 +24,8 @@ Stage times
    synthesis to clock tree    r22's (3,944 s on this machine)
    global route               3,570 s  (r22: 2,046 s with 0.3 and 0.2)
    detailed route             7,898 s  (12 threads)
-   ECO                        running (started 10:57 UTC)
+   ECO round 1                about 5,000 s (10:57 to 12:21 UTC, extraction included)
+   ECO round 2                stopped in its detailed route's pass 1 by the session's end
 
 Global route
 ------------
@@ -69,10 +70,42 @@ counts 188 slew and 65 capacitance misses, output pads included (worst
 slew 5.32 ns at the ``upd_valid[1]`` register's input gate, against
 2.51 ns).
 
+ECO
+---
+
+``make eco`` (``flow/eco_incr.tcl``, two rounds of up to 10 passes).
+Round 1 changed 583 cells and routed 502 nets again, with the 24 nets
+of the route's 2 markers; its route's violations by pass: 31,642,
+3,063, 2,384, 943, 833, 718, 652, 618, 567, 512 and 437 at the end
+(r19's round 1: 26,877 ... 451). ``eco_rounds.txt``::
+
+   detailed route  setup  0.304 ns  tns  0.000 ns  hold 6 endpoints worst -0.451 ns  slew 188  cap 65  antenna nets 74  router markers 2
+   round 1         setup -1.218 ns  tns -4.200 ns  hold 0 endpoints worst  0.000 ns  slew 226  cap 45  antenna nets 36  router markers 437
+
+Where r19's round 1 ended at +0.344 ns, this one misses setup on 7
+endpoints. A probe (OpenSTA in OpenROAD on ``eco_round_1.odb`` with the
+round's extraction, not committed) shows the worst path: from
+``u_xbar.upd_stall`` through seven fanout buffers to an
+``sg13g2_nand2b_1`` of ``g_lane[1]`` (``c_covered[9]``) that drives
+0.517 pF with a slew of 4.83 ns (3.51 ns of delay), then a ``nor3_1``
+(3.08 ns) into ``g_lane[1].u_lane.out_data[39]``, -1.218 ns. The next
+are ``out_data[43]`` (-0.992 ns) and ``out_data[38]`` (-0.843 ns) of
+the same lane and four ``c_word[4]`` registers of ``g_lane[0]`` (-0.404
+to -0.133 ns). So the round's new routes left one weak gate on a long
+net; why that net grew is not yet read.
+
+Round 2 took 7,842 nets to route again (8,145 nets lie in round 1's
+437 markers, against 522 nets in r19's second round), and its first
+pass ended with 83,965 violations after 24 minutes. The session ended
+during its second pass, so it was stopped there; ``eco_round_1.odb``
+and round 1's extraction stay in the build folder for
+``ECO_RESUME=1``.
+
 What is open
 ------------
 
-- The ECO, the GDS and the sign-off of r23. The sign-off is the first
+- The ECO's round 2 (its number of nets to route again, and the -1.218
+  ns of round 1), the GDS and the sign-off of r23. The sign-off is the first
   to time ``scan_en`` in ``shift`` (FP-9), and its failing items give
   the per-item rows of ``signoff/pending`` (FP-11).
 - Detours: with these adjustments the global route lays the long nets

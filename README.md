@@ -108,8 +108,12 @@ mostly Metal4 and Metal5 shorts that fall slowly, and 8.63 m of wire
 r23 (`runs/r23.rst`, the same clone at 4b2cdb8, from r22's clock tree)
 ran the global route (+0.060 ns, TNS 0, hold +0.051 ns, no overflow,
 11.51 m) and the detailed route (2 markers after 20 passes, as r19's;
-+0.304 ns extracted, 74 antenna nets, 9.11 m in 7,898 s); its ECO,
-GDS and sign-off follow. On this
++0.304 ns extracted, 74 antenna nets, 9.11 m in 7,898 s). Its ECO's
+first round ended at -1.218 ns (TNS -4.200 ns, 7 endpoints in the two
+lanes behind a `nand2b_1` that drives 0.517 pF), 437 router markers and
+36 antenna nets, where r19's ended at +0.344 ns; its second round,
+which took 7,842 nets to route again, was stopped by the session's end.
+Round 2 (from the saved round 1), the GDS and the sign-off follow. On this
 machine (15 cores at 2.0 GHz) the stages take 1.5 to 2 times as long as
 on r20's (placement 21 min, clock tree 41 min, global route 34 min), so
 the chain from a clean clone would take ten hours or more here (an
