@@ -84,8 +84,6 @@ signed off:
 - The ``shift`` mode leaves ``scan_en`` free (only ``test_mode`` is held
   by case analysis), so the enable is timed to every scan flop at 40 ns
   and the functional inputs are timed at 40 ns as well.
-- The global route holds back 0.3 of Metal2 and 0.2 of Metal3 (0.5 and
-  0.35 in 1.0).
 - The workload run of the bench draws fans of 240 to 255 counts across
   each diagonal: W is 3,077 core cycles and N_MIN 1,713 samples (2,341
   and 1,304 in 1.0, from fans of one and two counts).
