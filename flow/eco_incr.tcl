@@ -388,6 +388,34 @@ proc read_guide_files {files names} {
 
 # Gives each net of UNWIRED (name to net) that has no guides its boxes
 # in KNOWN (read_guide_files); stops if KNOWN has none for such a net
+# The box of whole global-route gcells (7.2 um from the die's origin)
+# around every pin of NET, in database units; empty for a net without pins
+set ::eco_gcell [expr {int(7.2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+proc pin_gcells {net} {
+  set g $::eco_gcell
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {![llength $boxes]} {
+    return ""
+  }
+  set x0 [[lindex $boxes 0] xMin]
+  set y0 [[lindex $boxes 0] yMin]
+  set x1 [[lindex $boxes 0] xMax]
+  set y1 [[lindex $boxes 0] yMax]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list [expr {$x0 / $g * $g}] [expr {$y0 / $g * $g}] [expr {($x1 - 1) / $g * $g + $g}] [expr {($y1 - 1) / $g * $g + $g}]]
+}
+
 proc restore_guides {known unwired} {
   set tech [[ord::get_db] getTech]
   set restored 0
@@ -397,7 +425,23 @@ proc restore_guides {known unwired} {
       continue
     }
     if {![dict exists $known $name] || ![llength [dict get $known $name]]} {
-      lappend missing $name
+      # A net that the incremental router left without guides, and that
+      # has none on record, gets one box over its pins' gcells on Metal1
+      # to Metal4, as the global router guides a net inside a gcell.
+      # r23's second round, resumed from round 1, stopped with 5 such
+      # nets (the first a net of g_lane[0]'s c_covered[4] logic), unwired
+      # because a cell on them had changed, that the router had not
+      # routed again; 4 of them span more than three gcells.
+      set box [pin_gcells $net]
+      if {$box eq ""} {
+        lappend missing $name
+        continue
+      }
+      foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+        odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $layer_name] [odb::new_Rect {*}$box] 0
+      }
+      puts "ECO: $name, no guides from the router or on record, guided over its pins' gcells $box"
+      incr restored
       continue
     }
     foreach box [dict get $known $name] {

@@ -94,9 +94,10 @@ the same lane and four ``c_word[4]`` registers of ``g_lane[0]`` (-0.404
 to -0.133 ns). So the round's new routes left one weak gate on a long
 net; why that net grew is not yet read.
 
-Round 2 took 7,842 nets to route again (8,145 nets lie in round 1's
-437 markers, against 522 nets in r19's second round), and its first
-pass ended with 83,965 violations after 24 minutes. The session ended
+Round 2 took 7,842 nets to route again (8,145 nets lie in or within a
+gcell of round 1's 437 markers; r19's second round took 7,992 near its
+451 markers and routed 8,064), and its first pass ended with 83,965
+violations after 24 minutes. The session ended
 during its second pass, so it was stopped there; ``eco_round_1.odb``
 and round 1's extraction stay in the build folder for
 ``ECO_RESUME=1``.
