@@ -256,7 +256,10 @@ while ``scan_en`` is 1, at up to 25 MHz, so one load takes about
 3,202 x 40 ns = 128 us. A lockup latch sits at each hop between clock
 trees, and the falling-edge display registers stand at the head of a
 chain. The SRAMs are not in the chains, and their BIST inputs are tied
-inactive. ``scan_en`` may change 0 to 12 ns after a ``clk_core`` edge; the
+inactive. With ``test_mode`` at 1, ``rst_n`` resets every flop directly,
+with no synchronizer, so the tester holds it high through shift and
+capture and takes it low only as a test reset with ``clk_core`` stopped.
+``scan_en`` may change 0 to 12 ns after a ``clk_core`` edge; the
 ``shift`` mode times it from the pin through its buffer tree to every
 scan flop's enable for setup and hold at 40 ns, and with it free also
 times the functional inputs of every flop at 40 ns with ``clk_core`` on

@@ -13,8 +13,12 @@ runs from the global route on. The constraint change of 3e554e2 (the
 ``shift`` sign-off mode leaves ``scan_en`` free) touches no flow stage;
 the sign-off reads it.
 
-The run had not reached sign-off when this record was written; what it
-reached is below.
+Round 1 of the ECO ran in that session; round 2 was resumed from round
+1's saved database and extraction at commit 84ec48c, whose only change
+to the ECO is the guide box for nets that the incremental router leaves
+without guides (below). The GDS, the picture and the sign-off followed
+in the same clone at commit 66a71b1 (the per-item rows of
+``signoff/pending``).
 
 Stage times
 -----------
@@ -25,7 +29,10 @@ Stage times
    global route               3,570 s  (r22: 2,046 s with 0.3 and 0.2)
    detailed route             7,898 s  (12 threads)
    ECO round 1                about 5,000 s (10:57 to 12:21 UTC, extraction included)
-   ECO round 2                stopped in its detailed route's pass 1 by the session's end
+   ECO round 2                6,515 s (resumed; 15:51 to 17:40 UTC, extraction included)
+   GDS with seal ring, fill     386 s
+   picture                       39 s
+   sign-off                   SIGNOFF_TIME
 
 Global route
 ------------
@@ -94,20 +101,42 @@ the same lane and four ``c_word[4]`` registers of ``g_lane[0]`` (-0.404
 to -0.133 ns). So the round's new routes left one weak gate on a long
 net; why that net grew is not yet read.
 
-Round 2 took 7,842 nets to route again (8,145 nets lie in or within a
-gcell of round 1's 437 markers; r19's second round took 7,992 near its
-451 markers and routed 8,064), and its first pass ended with 83,965
-violations after 24 minutes. The session ended
-during its second pass, so it was stopped there; ``eco_round_1.odb``
-and round 1's extraction stay in the build folder for
-``ECO_RESUME=1``.
+Round 2, first try: in the session of round 1 it took 7,842 nets to
+route again (8,145 nets lie in or within a gcell of round 1's 437
+markers; r19's second round took 7,992 near its 451 markers and routed
+8,064), and its first pass ended with 83,965 violations after 24
+minutes; the session ended during its second pass.
 
-What is open
-------------
+Round 2, resumed (``ECO_RESUME=1``, ``ECO_ROUNDS=2``, ``ECO_DR_ITERS=10``
+through ``scripts/run_stage.sh eco`` on ``eco_round_1.odb``): 134
+diodes on round 1's 36 antenna nets; ``repair_design`` sized 15 cells
+and put 49 buffers in 190 nets (149 slew, 57 capacitance, 10 fanout
+misses on round 1's extraction); the setup repair put in 2 buffers
+(+0.091 to +0.298 ns on the estimate); after the first legalization 8
+buffers in 152 nets, and 2 hold buffers. The round took 8,084 nets
+within a gcell of round 1's markers and 8,105 nets lost their wires.
+Its first try at commit 4b2cdb8 stopped at the guide restore: 5 nets
+that had lost their wires had no guides from the incremental router and
+none on record; a second try, with the box below for nets within three
+gcells only (not committed), stopped on the other 4 (``c_covered[9]`` of ``g_lane[1]``, the net of round 1's
+worst path, among them). Commit 84ec48c gives such a net one box over
+its pins' gcells on Metal1 to Metal4 (the five boxes span 2 by 2 to
+4 by 45 gcells); the round then routed 8,202 nets. The route's
+violations by pass: 80,660, 9,042, 6,648, 1,740, 1,060, 832, 702, 553,
+395, 334 and 233. ``eco_rounds.txt``::
 
-- The ECO's round 2 (its number of nets to route again, and the -1.218
-  ns of round 1), the GDS and the sign-off of r23. The sign-off is the first
-  to time ``scan_en`` in ``shift`` (FP-9), and its failing items give
-  the per-item rows of ``signoff/pending`` (FP-11).
-- Detours: with these adjustments the global route lays the long nets
-  round the west street again, as on r19 and r20 (FP-5, FP-6).
+   resumed after round 1  setup -1.218 ns  tns -4.200 ns  hold 0 endpoints worst 0.000 ns  slew 226  cap 45  antenna nets 36  router markers 437
+   round 2                setup  0.320 ns  tns  0.000 ns  hold 0 endpoints worst 0.000 ns  slew 133  cap 25  antenna nets 18  router markers 233
+
+So round 2 took round 1's -1.218 ns to +0.320 ns (the repair on round
+1's extraction buffered and sized the 0.517 pF net), left 233 router
+markers (r19's resumed round 2: 109; r20's: 587) and 18 antenna nets
+(r19: 26, r20: 25). Of the 233 markers 77 name VDD or VSS. The
+resumed round routed 8,105 nets where the first try in round 1's
+session routed 7,842; as in r20, the cause of that difference has not
+been looked into.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION

@@ -104,6 +104,13 @@ to = ["u_core.u_spi_if.*"]
 modes = ["func"]
 reason = "spi_sck runs only inside a frame, so the SPI registers have no synchronizer; rst_n rises at least 100 ns before the first frame (Winnipeg-PSC interface specification, Resets)"
 
+# clock-domain crossings, scan shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 rst_n drives every domain's reset directly, with no synchronizer (Winnipeg-PSC design specification, Resets); the tester holds rst_n high through shift and capture and takes it low only as a test reset with the shift clock stopped (integration notes, Test mode and scan)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_csr.vid_reset"]
