@@ -546,8 +546,14 @@ answers it.
        the enable is timed at 40 ns for setup and hold at every corner,
        and the flops' functional inputs (a capture cycle) are timed at
        40 ns as well.
-     - ``constraints/psc_chip_shift.sdc`` from commit 3e554e2; no sign-off
-       has run with it yet (open)
+     - ``constraints/psc_chip_shift.sdc`` from commit 3e554e2. r23's
+       sign-off (``runs/r23.rst``) times it: every setup and hold item of
+       ``shift`` passes at slow, typical and fast; the enable's own worst
+       slack, read by ``scripts/scan_en_slack.tcl`` on the sign-off's
+       views, is +3.558 ns of setup at slow and +0.274 ns of hold at fast.
+       With ``scan_en`` free, ``rst_n`` reaches every flop directly in
+       ``shift``; the crossings check lists that bypass under a
+       ``shift`` entry of its own (closed)
    * - FP-10
      - W and N_MIN came from fans of one and two counts; fans of 240 to 255
        counts across a diagonal take longer (the window stalls grow with
@@ -565,7 +571,9 @@ answers it.
      - minor
      - Each row keyed on the item that fails, with the figure of the run
        signed off.
-     - not yet done: the rows are rewritten from the next sign-off (open)
+     - from commit 66a71b1 each row names one item (``rules/Short/Metal5``,
+       ``rule/M2.b``, ``slew/func/slow_1p08V_125C`` and so on), with r23's
+       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it (closed)
 
 Reset tests
 -----------

@@ -386,13 +386,15 @@ Status
 ------
 
 The README states whether the block is signed off and gives the figures
-of the latest runs. r20 (release 1.0) is the latest layout with a whole
-sign-off. It meets setup and hold in both modes at every corner
-(``func`` at slow +0.218 ns, hold +0.078 ns at fast), with ``scan_en``
-held at 1 in ``shift``, so the enable was not timed. It misses the slew
-limit on 92 pins and the capacitance limit on 4 at slow, and the antenna
-ratio on 25 nets; its routing, LVS and DRC fail on shorts that the ECO's
-routes left (91 routing shorts, 47 LVS shorts, 7 DRC markers). The
+of the latest runs. r20 (release 1.0) was signed off with the enable
+held at 1 in ``shift``. r23 (``runs/r23.rst``, not signed off) is the
+latest layout with a whole sign-off (verdict FAIL only on a pending row under which nothing failed, removed since). It meets setup and hold in
+both modes at every corner (``func`` at slow +0.320 ns, hold +0.092 ns
+at fast), with ``scan_en`` timed in ``shift`` (+3.558 ns of setup at
+slow, +0.274 ns of hold at fast at the enable pins). It misses the slew
+limit on 115 pins and the capacitance limit on 7 at slow, and the
+antenna ratio on 18 nets; its routing, LVS and DRC fail on shorts and
+spacing markers that the ECO's routes left (201 short markers and 117 traced shorts, 55 LVS shorts with VDD joined to VSS through a signal net among them, and 16 DRC spacing markers). The
 SRAM timing is taken from the macros' Liberty models and their layout is
 an abstract until the GDS is merged, so every SRAM figure is an
 estimate.

@@ -78,12 +78,24 @@ Each stands in ``signoff/pending`` with its figure, and in the README:
 Since 1.0
 ---------
 
-Changes on main after the release, not yet in a release and not yet
-signed off:
+Changes on main after the release, not yet in a release. The layout
+r23 (``runs/r23.rst``) carries them to a sign-off, which read FAIL only on a pending row under which nothing failed (removed since); it
+is not signed off.
 
 - The ``shift`` mode leaves ``scan_en`` free (only ``test_mode`` is held
   by case analysis), so the enable is timed to every scan flop at 40 ns
-  and the functional inputs are timed at 40 ns as well.
+  and the functional inputs are timed at 40 ns as well. On r23 every
+  ``shift`` setup and hold item passes; the enable's worst slack is
+  +3.558 ns of setup at slow and +0.274 ns of hold at fast.
+- In ``shift``, where ``rst_n`` resets every flop directly, the
+  crossings check lists it under an entry of its own (scheme other);
+  the tester holds ``rst_n`` high through shift and capture.
+- Each row of ``signoff/pending`` names one failing item of r23, so a
+  new failing item of any check fails the sign-off.
+- The ECO gives a net that lost its wires, and got no guides from the
+  incremental router and has none on record, one guide box over its
+  pins' gcells (a round resumed from a saved one stopped on five such
+  nets).
 - The workload run of the bench draws fans of 240 to 255 counts across
   each diagonal: W is 3,077 core cycles and N_MIN 1,713 samples (2,341
   and 1,304 in 1.0, from fans of one and two counts).

@@ -380,14 +380,14 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
-   * - r23: make signoff in r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree
-     - 4b2cdb8 (stages to the tree: 3e554e2, the same sources)
-     - detailed route (7,898 s), ECO round 1 (-1.218 ns, TNS -4.200, 437 router markers, 36 antenna nets); round 2 stopped in its pass 1 by the session's end; not signed off
-     - -1.218 (ECO round 1, extracted); +0.304 after the detailed route; +0.060 at global route
+   * - r23: r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree; ECO round 2 resumed at 84ec48c; sign-off at df33289
+     - 4b2cdb8, 84ec48c, df33289 (stages to the tree: 3e554e2, the same sources)
+     - sign-off (SIGNOFF FAIL on the pending row rule/M4.b alone, removed at 4635a15; open: routing, antenna, lvs, electrical, drc rules); ECO round 1 -1.218 ns, 437 router markers; round 2 +0.320 ns, 233 router markers, 18 antenna nets
+     - +0.320 (sign-off, func slow); +3.558 shift slow (scan_en)
      - 0
-     - +0.051 (global route); 6 endpoints, -0.451 (ECO's reading of the detailed route)
+     - +0.092 (sign-off, fast, both modes)
      - 0
-     - 2 router markers after 20 passes (r19: 2); 74 antenna nets, 188 slew, 65 capacitance (flow, output pads included); 9.11 m
+     - 201 short, 18 spacing, 2 cut-spacing markers, 117 shorts (routing check); 55 LVS shorts (VDD to VSS among them); DRC M2.b 7, M5.b 7, TM1.b 2; 18 antenna nets; slew 115, capacitance 7 at slow; 9.29 m
      - 
    * - r22: make signoff from a clean clone of 3e554e2 (adjustments 0.3 and 0.2, scan_en free in shift)
      - 3e554e2
@@ -528,7 +528,7 @@ Records:
 - r20: make signoff from a clean clone, the release run
 - r21: full channels, and repeaters along the router's own routes
 - r22: the flow with the new global-route adjustments and the shift mode's scan_en
-- r23: the global route with r19's adjustments again, to the detailed route and the ECO
+- r23: the global route with r19's adjustments again, the ECO, and the first sign-off that times scan_en in shift
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -32,7 +32,7 @@ Stage times
    ECO round 2                6,515 s (resumed; 15:51 to 17:40 UTC, extraction included)
    GDS with seal ring, fill     386 s
    picture                       39 s
-   sign-off                   SIGNOFF_TIME
+   sign-off                   7,270 s (18:55 to 21:03 UTC)
 
 Global route
 ------------
@@ -139,4 +139,142 @@ been looked into.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``signoff run signoff/psc_chip.toml -D flow=build/flow --record`` in
+the clone at commit df33289, from 18:55 UTC (18:55 to 21:03 UTC, 2 h 8 min). A first
+start at commit 66a71b1 (18:41) was stopped after its crossings check
+failed: with ``scan_en`` free in ``shift``, the check found 915
+crossings from ``rst_n`` there (the test-mode reset bypass, which
+drives every domain's reset directly) with no entry. Commit df33289
+adds a ``shift`` entry for ``rst_n`` (scheme other); a run of the
+crossings check alone on the same files then passed (12 of 12 items),
+and the whole sign-off was started again. Before it, a partial run of
+the routing, antenna, slack and electrical checks on the same final
+files (17:43 to 18:05 UTC, its own output folder) gave the items from
+which the rows of ``signoff/pending`` were written at 66a71b1; the
+DRC rows were taken from the router's spacing markers (Metal2, Metal4,
+Metal5, TopMetal1), as no DRC had run. The checks, as the run printed
+them (indented detail left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        13 of 13 items passed, 34 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  placement    3 of 3 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 127 s
+   PASS  grid         11 of 11 items passed, 145 s
+   OPEN  antenna      0 of 1 items passed, 354 s
+   PASS  parasitics   3 of 3 items passed, 549 s
+   OPEN  electrical   7 of 19 items passed, 552 s
+   PASS  coverage     3 of 3 items passed, 567 s
+   PASS  slack        39 of 39 items passed, 568 s
+   PASS  corners      12 of 12 items passed, 568 s
+   PASS  crossings    12 of 12 items passed, 572 s
+   PASS  macros       15 of 15 items passed, 623 s
+   PASS  equiv        6 of 6 items passed, 637 s
+   PASS  constrained  19 of 19 items passed, 793 s
+   PASS  exceptions   3 of 3 items passed, 794 s
+   PASS  clocks       16 of 16 items passed, 794 s
+   PASS  sdc          24 of 24 items passed, 798 s
+   PASS  gatesim      16 of 16 items passed, 1654 s
+   PASS  mutants      2 of 2 items passed, 3133 s
+   PASS  power        5 of 5 items passed, 3312 s
+   OPEN  routing      2 of 12 items passed, 3496 s
+   PASS  ir           2 of 2 items passed, 3627 s
+   PASS  rtl          7 of 7 items passed, 4168 s
+   OPEN  lvs          25 of 26 items passed, 6937 s
+   FAIL  drc          3 of 7 items passed, 7270 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL psc_chip (not signed off): 23 passed; failed: drc; open: routing, antenna, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Timing, one mode and corner a session, worst slack from the run's
+``timing/MODE/CORNER/sta.tsv`` (TNS 0 everywhere)::
+
+   mode   corner            setup (ns)  hold (ns)
+   func   slow_1p08V_125C     +0.320     +0.310
+   func   typ_1p20V_25C       +2.069     +0.175
+   func   fast_1p32V_m40C     +2.032     +0.092
+   shift  slow_1p08V_125C     +3.558     +0.310
+   shift  typ_1p20V_25C       +5.281     +0.169
+   shift  fast_1p32V_m40C     +6.188     +0.092
+
+The scan enable, by ``scripts/scan_en_slack.tcl`` on the run's own
+views of ``shift`` (the same Liberty, database, SPEF and SDC)::
+
+   scan_en shift slow_1p08V_125C setup slack 3.558 ns at u_core.u_scanout.disp_data[5]$_DFFE_NN0P_/SCE
+   scan_en shift slow_1p08V_125C hold slack 1.058 ns at u_core.u_bank_ctrl[2].read_data[16]$_DFF_P_/SCE
+   scan_en shift typ_1p20V_25C setup slack 5.281 ns at u_core.u_scanout.disp_data[5]$_DFFE_NN0P_/SCE
+   scan_en shift typ_1p20V_25C hold slack 0.547 ns at u_core.u_bank_ctrl[2].read_data[16]$_DFF_P_/SCE
+   scan_en shift fast_1p32V_m40C setup slack 6.188 ns at u_core.u_scanout.disp_data[5]$_DFFE_NN0P_/SCE
+   scan_en shift fast_1p32V_m40C hold slack 0.274 ns at u_core.u_bank_ctrl[2].read_data[16]$_DFF_P_/SCE
+
+So the enable is the worst setup path of ``shift`` at every corner, with
+3.558 ns to spare at slow, and its hold holds 0.274 ns at fast. The
+script stops when no path starts at ``scan_en``; run on ``func``, where
+the port is held at 0, it did (exit 1), as it should.
+
+Electrical (the same pins in both modes): slew over 2.507 ns on 115,
+53 and 29 pins at slow, typical and fast (worst ``fanout27879/A``
+5.445 ns); capacitance over the limit on 7, 2 and 2 pins (worst
+``u_core.u_bank[1].u_sram/A_DOUT[4]`` 88.42 fF against the macro's 64
+fF, and ``fanout30811/X`` 316.6 fF against 300 fF); fanout met. Antenna:
+18 nets (worst ``u_core.block_data[99]`` on Metal4, ratio 213.97
+against 200). Routing: overflow 0; 2 of 12 items pass; short markers on
+Metal2 (50), Metal4 (62), Metal5 (88) and TopMetal1 (1), spacing
+markers on Metal2 (7), Metal4 (3, ``net14343`` against bank 5's SRAM),
+Metal5 (7, VDD against signal nets) and TopMetal1 (1), 2 Via4
+cut-spacing markers, and 117 shorts in the trace of wires and vias;
+9.29 m of wire. Static IR drop: VDD 10.4 mV (0.86%), VSS 8.9 mV
+(0.74%); 105.6 mW at typical on the workload (the power check);
+power and ir PASS.
+
+DRC (the kit's main rules; its extra rules are left out, as
+configured): 7 M2.b, 7 M5.b and 2 TM1.b markers; the 920
+Pad.fR markers of the kit's bond pad against its I/O cell are noted and
+not counted. The rows of ``signoff/pending`` at df33289 also held
+``rule/M4.b``, taken from the router's three Metal4 spacing markers
+against bank 5's SRAM; the deck finds no M4.b there, so that row came
+out as a failing item of its own. Commit 4635a15 removes it; a run of the drc check alone with
+the rows of 4635a15 (``--only drc``, its own output folder, started at
+20:34 UTC on this clone's final files) had not finished when this record
+was written, so no run has yet read the corrected rows.
+LVS: 25 of 26 items pass; 55 shorts, one of them joining VDD and VSS
+through ``net27999`` near bank 0, the others between signal nets or a
+supply and a signal net, at the routing shorts.
+
+Layout checks and clock report
+------------------------------
+
+``make check-layout check-layout-bad check-reset check-reset-bad
+clock-report`` in the clone beside the sign-off (18:42 to 19:19 UTC):
+utilization 70.2% of the free core (PASS, at most 75%); pad list and
+pin map PASS (64 of 64 pins); TopMetal2 spacing PASS (420 polygons,
+0 violations); per-bank table PASS, every path positive (worst read
+bank 3 +1.048 ns, longest return bank 6 7,646 um at +5.091 ns,
+``runs/bank_table.rst``); scan flush PASS (chains of 3,202, 3,202,
+3,202 and 3,200 flops); each check fails on its bad input (7 of 7);
+the four-state reset simulation PASS and its bad case fails. Clock
+report::
+
+   slow  clk_core registers 12435  latency min 3.056  p1 3.079  median 3.301  p99 3.431  max 3.462 ns  (p1 to p99 0.352 ns)
+   fast  clk_core registers 12435  latency min 1.263  p1 1.270  median 1.370  p99 1.435  max 1.441 ns  (p1 to p99 0.165 ns)
+
+   SRAM advance at slow (ns): banks 0 to 4 1.169, 1.159, 1.113, 1.178, 1.194; bank 5 0.672; bank 6 0.824;
+   bank 7 1.204; line buffer 1.376; sine table 1.664
+
+What is open
+------------
+
+- Routing, LVS and DRC at the ECO routes' markers (233 after round 2,
+  77 of them with a supply net); 18 antenna nets; slew and capacitance
+  as above, from the detours round the west street (FP-5, FP-6).
+- The registers' clock spread at slow (0.352 ns against 0.25 ns) and
+  the SRAM advance of bank 7, banks 5 and 6, the line buffer and the
+  sine table.
+- Why a round 2 resumed from the saved round 1 routes a different number
+  of nets from one run in round 1's session.
+- The hand-off views are r19's; none were written from r23.
