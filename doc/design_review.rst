@@ -573,7 +573,7 @@ answers it.
        signed off.
      - from commit 66a71b1 each row names one item (``rules/Short/Metal5``,
        ``rule/M2.b``, ``slew/func/slow_1p08V_125C`` and so on), with r23's
-       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it (closed)
+       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it; the sign-off again at commit a4e0a25 on r23's files read SIGNOFF OPEN, every failing item on its own row and no row without a failing item (closed)
 
 Reset tests
 -----------

@@ -367,15 +367,15 @@ fails. ``make check-views-bad`` runs the check on a model with one setup
 value raised by 0.2 ns and on a flat table with one unreadable figure, and
 passes only if both fail.
 
-The views were built from r19's final files, after its second ECO round
-(``runs/r19.rst``; 13 files, each read back by the tool that uses it).
-They were written with the constraints of that time, whose ``shift`` mode
-held ``scan_en`` at 1, so their ``shift`` SDC is that older file and
-their ``shift`` models have no arc from ``scan_en``.
-The four models agree with flat timing of the same ports on every arc
-(93 in ``func``, 99 in ``shift``) within 0.005 ns. r19 is not signed
-off (see Status), so these views describe a layout with open routing,
-LVS, DRC, antenna and slew items. An earlier build on a globally routed database of r5
+The views were built from r23's final files, after its second ECO round
+(``runs/r23.rst``; 13 files, each read back by the tool that uses it),
+at commit a4e0a25, with the constraints of this document: ``shift``
+holds only ``test_mode`` by case analysis, so its models carry the
+setup and hold arcs of ``scan_en``. The four models agree with flat
+timing of the same ports on every arc (93 in ``func``, 107 in
+``shift``) within 0.005 ns. r23 is not signed off (see Status), so
+these views describe a layout with open routing, LVS, DRC, antenna and
+slew items. An earlier build on a globally routed database of r5
 gave, with the slow ``func`` model at a top and ``disp_clk`` defined on
 its pin, both without derates, 7.734 ns of setup and 2.715 ns of hold
 slack at ``disp_data[0]``, where flat timing gave 7.722 and 2.702 ns:
@@ -386,9 +386,10 @@ Status
 ------
 
 The README states whether the block is signed off and gives the figures
-of the latest runs. r20 (release 1.0) was signed off with the enable
-held at 1 in ``shift``. r23 (``runs/r23.rst``, not signed off) is the
-latest layout with a whole sign-off (verdict FAIL only on a pending row under which nothing failed, removed since). It meets setup and hold in
+of the latest runs. r20 (release 1.0) went through the sign-off (verdict OPEN) with the
+enable held at 1 in ``shift``. r23 (``runs/r23.rst``, not signed off) is the
+latest layout with a whole sign-off (verdict SIGNOFF OPEN at commit
+a4e0a25, every failing item on its own row). It meets setup and hold in
 both modes at every corner (``func`` at slow +0.320 ns, hold +0.092 ns
 at fast), with ``scan_en`` timed in ``shift`` (+3.558 ns of setup at
 slow, +0.274 ns of hold at fast at the enable pins). It misses the slew

@@ -79,8 +79,9 @@ Since 1.0
 ---------
 
 Changes on main after the release, not yet in a release. The layout
-r23 (``runs/r23.rst``) carries them to a sign-off, which read FAIL only on a pending row under which nothing failed (removed since); it
-is not signed off.
+r23 (``runs/r23.rst``) carries them to a sign-off, which read SIGNOFF
+OPEN at commit a4e0a25, every failing item on its own row; it is not
+signed off.
 
 - The ``shift`` mode leaves ``scan_en`` free (only ``test_mode`` is held
   by case analysis), so the enable is timed to every scan flop at 40 ns
@@ -92,6 +93,8 @@ is not signed off.
   the tester holds ``rst_n`` high through shift and capture.
 - Each row of ``signoff/pending`` names one failing item of r23, so a
   new failing item of any check fails the sign-off.
+- The hand-off views are written from r23: the ``shift`` models carry
+  the setup and hold arcs of ``scan_en`` (107 arcs, against 99 in 1.0).
 - The ECO gives a net that lost its wires, and got no guides from the
   incremental router and has none on record, one guide box over its
   pins' gcells (a round resumed from a saved one stopped on five such

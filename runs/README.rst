@@ -380,9 +380,9 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
-   * - r23: r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree; ECO round 2 resumed at 84ec48c; sign-off at df33289
-     - 4b2cdb8, 84ec48c, df33289 (stages to the tree: 3e554e2, the same sources)
-     - sign-off (SIGNOFF FAIL on the pending row rule/M4.b alone, removed at 4635a15; open: routing, antenna, lvs, electrical, drc rules); ECO round 1 -1.218 ns, 437 router markers; round 2 +0.320 ns, 233 router markers, 18 antenna nets
+   * - r23: r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree; ECO round 2 resumed at 84ec48c; sign-off at df33289 and again at a4e0a25
+     - 4b2cdb8, 84ec48c, df33289, a4e0a25 (stages to the tree: 3e554e2, the same sources)
+     - sign-off at a4e0a25: SIGNOFF OPEN (open: routing, antenna, drc, lvs, electrical; each item on its own row); at df33289 FAIL on the pending row rule/M4.b alone, removed at 4635a15; ECO round 1 -1.218 ns, 437 router markers; round 2 +0.320 ns, 233 router markers, 18 antenna nets
      - +0.320 (sign-off, func slow); +3.558 shift slow (scan_en)
      - 0
      - +0.092 (sign-off, fast, both modes)

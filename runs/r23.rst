@@ -238,13 +238,80 @@ Pad.fR markers of the kit's bond pad against its I/O cell are noted and
 not counted. The rows of ``signoff/pending`` at df33289 also held
 ``rule/M4.b``, taken from the router's three Metal4 spacing markers
 against bank 5's SRAM; the deck finds no M4.b there, so that row came
-out as a failing item of its own. Commit 4635a15 removes it; a run of the drc check alone with
-the rows of 4635a15 (``--only drc``, its own output folder, started at
-20:34 UTC on this clone's final files) had not finished when this record
-was written, so no run has yet read the corrected rows.
+out as a failing item of its own. Commit 4635a15 removes it (a run of the drc check alone with those
+rows was stopped unfinished; the sign-off below read them).
 LVS: 25 of 26 items pass; 55 shorts, one of them joining VDD and VSS
 through ``net27999`` near bank 0, the others between signal nets or a
 supply and a signal net, at the routing shorts.
+
+Sign-off again at a4e0a25
+-------------------------
+
+The whole sign-off again on the same final files, from a checkout of
+main at commit a4e0a25 (the rows of ``signoff/pending`` without
+``rule/M4.b``) placed where the specification's limits are found, so
+that the lock check compared them:
+``signoff run signoff/psc_chip.toml -D flow=CLONE/build/flow --record
+-j 12 --out OWN_FOLDER``, from 21:56 UTC on 2026-12-31 to 00:27 UTC on
+2027-01-01 (2 h 30 min, beside r24's ECO round, which slowed both)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  bench        13 of 13 items passed, 32 s
+   PASS  placement    3 of 3 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 109 s
+   PASS  grid         11 of 11 items passed, 227 s
+   OPEN  antenna      0 of 1 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 360 s
+   PASS  crossings    12 of 12 items passed, 411 s
+   PASS  equiv        6 of 6 items passed, 424 s
+   PASS  parasitics   3 of 3 items passed, 498 s
+   OPEN  electrical   7 of 19 items passed, 498 s
+   PASS  slack        39 of 39 items passed, 506 s
+   PASS  corners      12 of 12 items passed, 507 s
+   PASS  macros       15 of 15 items passed, 532 s
+   PASS  exceptions   3 of 3 items passed, 904 s
+   PASS  constrained  19 of 19 items passed, 905 s
+   PASS  clocks       16 of 16 items passed, 905 s
+   PASS  sdc          24 of 24 items passed, 906 s
+   PASS  gatesim      16 of 16 items passed, 2134 s
+   PASS  power        5 of 5 items passed, 4210 s
+   PASS  mutants      2 of 2 items passed, 4329 s
+   OPEN  routing      2 of 12 items passed, 4457 s
+   PASS  ir           2 of 2 items passed, 4606 s
+   PASS  rtl          7 of 7 items passed, 5156 s
+   OPEN  lvs          25 of 26 items passed, 7722 s
+   OPEN  drc          3 of 6 items passed, 8977 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN psc_chip (not signed off): 24 passed; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every failing item was listed on its own row, and no row was without a
+failing item. The figures equal those of the first sign-off above: worst
+slack per mode and corner from ``timing/MODE/CORNER/sta.tsv`` (func
++0.3196/+0.3097, +2.0686/+0.1749, +2.0317/+0.0922; shift +3.5583/+0.3097,
++5.2806/+0.1688, +6.1877/+0.0922 ns, setup/hold at slow, typical,
+fast), the same slew, capacitance, antenna, routing, LVS and DRC counts,
+and the same 15 figures in ``runs/signoff.csv`` (the file did not
+change).
+
+Hand-off views
+--------------
+
+``make views check-views check-views-bad`` in the clone at commit
+a4e0a25, on the final files (21:57 to 22:04 UTC on 2026-12-31): 13 files
+with a manifest, each read back (LEF by OpenROAD, netlists, SDC, SPEF
+and models by OpenSTA, GDS by KLayout). The models have 93 arcs on 31
+ports in ``func`` and 107 on 35 ports in ``shift``, where ``scan_en``
+now has setup and hold arcs to ``clk_core``; each arc agrees with flat
+timing of the same ports within 0.005 ns at slow and fast (largest
+difference under 0.0001 ns). ``check-views-bad`` fails on both bad
+inputs (a setup value 0.2 ns off, an unreadable figure), as it should.
 
 Layout checks and clock report
 ------------------------------
@@ -277,4 +344,3 @@ What is open
   sine table.
 - Why a round 2 resumed from the saved round 1 routes a different number
   of nets from one run in round 1's session.
-- The hand-off views are r19's; none were written from r23.

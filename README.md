@@ -24,15 +24,15 @@ quarter, and the pad ring.
 
 The design is not signed off. The figures are from r23 (`runs/r23.rst`),
 the flow files of the head of main (unchanged since commit 84ec48c)
-taken from the global route to GDS in a clean clone and signed off
-there at commit df33289 with
-`signoff run signoff/psc_chip.toml -D flow=build/flow --record`:
-verdict SIGNOFF FAIL, on one item alone: `pending/rule/M4.b`, a row of `signoff/pending` under which nothing failed (since removed; see Status). Every other failing item stands on its own row. r23 reused the databases of r22 up to the clock
+taken from the global route to GDS in a clean clone, and from its
+sign-off at commit a4e0a25 (rows of `signoff/pending` as they stand,
+lock compared) with
+`signoff run signoff/psc_chip.toml -D flow=CLONE/build/flow --record -j 12`:
+verdict SIGNOFF OPEN, every failing item on its own row of
+`signoff/pending`. r23 reused the databases of r22 up to the clock
 tree (same sources), ran its ECO's first round in one session and its
 second resumed from the saved first round with commit 84ec48c, so no
-single `make signoff` from a clean clone made it. The hand-off views
-are still r19's (`runs/r19.rst`), written with the older `shift`
-constraints. The wedge time comes from the bench alone and is of the
+single `make signoff` from a clean clone made it. The wedge time comes from the bench alone and is of the
 head of main.
 
 | Target | Specification | Measured | Run |
@@ -53,7 +53,7 @@ head of main.
 | DRC, LVS | clean | LVS 25 of 26 items: 55 shorts, one of them joining VDD and VSS through a signal net, from the routing shorts; DRC: 16 markers (7 M2.b, 7 M5.b, 2 TM1.b) at the same places | r23, sign-off |
 | Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +1.048 ns, longest return bank 6 7,646 um at +5.091 ns (`runs/bank_table.rst`) | r23, `make check-layout` |
 | TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; TopMetal2 spacing; 4 chains of 3,202, 3,202, 3,202 and 3,200 flushed) | r23, `make check-layout` |
-| Hand-off views | written, read back, models against flat timing | r19's: 13 files with a manifest; each read back; 93 and 99 arcs per model (func, shift) within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs. Not yet written from r23, so their `shift` files hold `scan_en` at 1 | r19, `make views check-views check-views-bad` |
+| Hand-off views | written, read back, models against flat timing | r23's, written at commit a4e0a25: 13 files with a manifest; each read back; 93 arcs per `func` model and 107 per `shift` model (with the setup and hold arcs of `scan_en`), each within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs | r23, `make views check-views check-views-bad` |
 | Four-state reset simulation | no control output unknown | PASS | r23, `make check-reset`; CI |
 | Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage, mutants, gate-level simulation, equivalence, crossings, rtl PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst` | r23, sign-off |
 | Die area | at most 15,454,334 um2 | 15,454,333 um2 (3,931.2 um square) | floorplan of every run since place-3 |
@@ -64,21 +64,21 @@ RTL is frozen at commit 662fb1c. Release 1.0 is commit 93004d0 (tag
 `v1.0`, `doc/release_notes.rst`); its sign-off, r20, read SIGNOFF OPEN
 with the rows of `signoff/pending` keyed on whole checks
 (`runs/r20.rst`). The latest
-sign-off is r23's, at commit df33289 in a clean clone, from 18:55 UTC
-on 2026-12-31 (18:55 to 21:03 UTC, 2 h 8 min):
+sign-off is r23's, at commit a4e0a25 in a checkout of main beside the
+clean clone whose final files it read, from 21:56 UTC on 2026-12-31
+(to 00:27 UTC on 2027-01-01, 2 h 30 min, beside an ECO run):
 
-    SIGNOFF FAIL psc_chip (not signed off): 23 passed; failed: drc; open: routing, antenna, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN psc_chip (not signed off): 24 passed; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The one failed item is `pending/rule/M4.b`: the rows were written
-before any DRC had run, and the row for Metal4 spacing (M4.b) came
-from three router markers against bank 5's SRAM that the
-DRC deck does not flag. Commit 4635a15 removes the row. A run of the drc check alone with the
-rows of 4635a15 (`signoff run ... --only drc`, its own output folder,
-started at 20:34 UTC) had not finished when these figures were written,
-so no run has yet read the corrected rows.
-Every other failing item stands on its own row of `signoff/pending`:
-routing (10 items), antenna, LVS shorts, DRC M2.b, M5.b and TM1.b, and
-slew and capacitance at every corner in both modes. Setup and hold pass in both modes at every corner (worst
+Each open item stands on its own row of `signoff/pending`: routing (10
+items), antenna, LVS shorts, DRC M2.b, M5.b and TM1.b, and slew and
+capacitance at every corner in both modes; no row is without a failing
+item. The lock check compared the specification's limits (PASS). Every
+figure (slack, electrical, antenna, routing, DRC, LVS, power and IR) is
+the same as in r23's first sign-off at commit df33289 (18:55 to
+21:03 UTC), whose verdict was FAIL on one item alone, the row
+`rule/M4.b` under which nothing failed (removed at commit 4635a15).
+Setup and hold pass in both modes at every corner (worst
 slack of each, from the sign-off's timing of one mode and corner a
 session; TNS 0 everywhere):
 
@@ -137,8 +137,6 @@ What is open:
   databases to the clock tree and resumed its ECO's second round from
   the first. Such a run would take ten hours or more on this machine,
   over the 5.5-hour aim.
-- The hand-off views are r19's and hold `scan_en` at 1 in `shift`; they
-  have not been written from r23.
 - The release run of the sign-off (`--release`) has not run to its end;
   with open items it fails by rule.
 - Mutant survivors 19, 106 and 108 (`runs/mutants.rst`), which no port
@@ -162,13 +160,13 @@ Closed:
   fail on a list with two pins exchanged)
 - setup and hold in both modes at every corner, on r23
 - per-bank table on r23, every slack positive
-- hand-off views written from r19 and read back
+- hand-off views written from r23 and read back
 - removal at `spi_cs_n` (FP-7) and the layout picture (FP-8)
 
 `flow/route_repeaters.tcl` (repeaters along the global route's nets,
 off unless `ROUTE_REP_MIN` is set) is a trial step that r23 does not
 use; it stays in the flow and runs, when the variable is set, at
-commit df33289, the commit of r23's sign-off.
+commit a4e0a25, the commit of r23's latest sign-off.
 
 The history of the runs, r1 to r23, is in `runs/README.rst` and the
 records it lists.
