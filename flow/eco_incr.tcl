@@ -427,17 +427,18 @@ proc restore_guides {known unwired} {
     if {![dict exists $known $name] || ![llength [dict get $known $name]]} {
       # A net that the incremental router left without guides, and that
       # has none on record, gets one box over its pins' gcells on Metal1
-      # to Metal4, as the global router guides a net inside a gcell.
+      # to Metal5, so that it may cross a bank on Metal5.
       # r23's second round, resumed from round 1, stopped with 5 such
       # nets (the first a net of g_lane[0]'s c_covered[4] logic), unwired
       # because a cell on them had changed, that the router had not
-      # routed again; 4 of them span more than three gcells.
+      # routed again; 4 of them span more than three gcells. Marker nets
+      # that no record holds come here too.
       set box [pin_gcells $net]
       if {$box eq ""} {
         lappend missing $name
         continue
       }
-      foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+      foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
         odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $layer_name] [odb::new_Rect {*}$box] 0
       }
       puts "ECO: $name, no guides from the router or on record, guided over its pins' gcells $box"
@@ -639,7 +640,11 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   # nets unwired and 420 guided before these were given; its third, with
   # a net that round 1 had made and round 2 had left wired, which only
   # the round's own record holds. A marker net with no guides on record
-  # keeps its wires.
+  # loses its wires as well and is guided over its pins' gcells
+  # (restore_guides). r24's third round let 32 such nets keep their
+  # wires, nets that a repair of an earlier round had made and that no
+  # record held; one of them, a 1.6 mm repeater net over a VSS strap on
+  # Metal4, stood in 36 of the round's 102 markers.
   set redo_nets [marker_nets $drc_report]
   set guide_files [list $route_guides]
   for {set earlier 1} {$earlier < $round} {incr earlier} {
@@ -653,7 +658,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
 
   set touched 0
   set unwired {}
-  set kept_markers 0
+  set unrecorded_markers 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -669,10 +674,9 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
       }
     }
     if {!$redo && [dict exists $redo_nets $name]} {
-      if {[dict exists $known_guides $name]} {
-        set redo 1
-      } else {
-        incr kept_markers
+      set redo 1
+      if {![dict exists $known_guides $name]} {
+        incr unrecorded_markers
       }
     }
     if {$redo} {
@@ -681,11 +685,9 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
       incr touched
     }
   }
-  puts "ECO round $round: [dict size $changed] cells new, moved or changed; $touched nets to route again; $kept_markers marker nets keep their wires, no guides on record"
+  puts "ECO round $round: [dict size $changed] cells new, moved or changed; $touched nets to route again, $unrecorded_markers of them marker nets with no guides on record"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
   puts "ECO round $round: [restore_guides $known_guides $unwired] nets without guides given those on record"
-  # This round's guides, for a later round that routes one of its nets again
-  write_guide_file $out/eco_guides_$round.txt $unwired
   # The detailed router routes every net that has guides, and the global
   # route leaves guides on every net, wired or not: r11i's ECO route read
   # 1,087,919 guides for 103,764 nets, laid the whole chip's tracks again
@@ -693,7 +695,7 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   # the wires of nets that its repair had judged on their old extraction.
   # Nets that keep their wires here lose their guides; the router then
   # routes only the nets that lost their wires above, around the others.
-  set guided 0
+  set guided {}
   set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -703,9 +705,15 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
       $net clearGuides
       incr kept
     } elseif {[llength [$net getGuides]]} {
-      incr guided
+      dict set guided [$net getName] $net
     }
   }
+  # This round's guides, for a later round that routes one of its nets
+  # again: every net that the router is to route, the nets that the
+  # repair made in this round among them (up to r24's third round only
+  # the nets that lost their wires were written)
+  write_guide_file $out/eco_guides_$round.txt $guided
+  set guided [dict size $guided]
   puts "ECO round $round: $guided nets with guides to route, $kept nets keep their wires without guides"
   if {$guided < $touched} {
     error "eco_incr: $touched nets lost their wires, but only $guided have guides"
