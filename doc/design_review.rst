@@ -574,6 +574,22 @@ answers it.
      - from commit 66a71b1 each row names one item (``rules/Short/Metal5``,
        ``rule/M2.b``, ``slew/func/slow_1p08V_125C`` and so on), with r23's
        figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it; the sign-off again at commit a4e0a25 on r23's files read SIGNOFF OPEN, every failing item on its own row and no row without a failing item (closed)
+   * - FP-12
+     - The ECO wrote to its guide record only the nets that lost their
+       wires, never the nets that its repair made, and let a marker net
+       with no guides on record keep its wires; so a short on such a net
+       outlived every later round (r24's third round: 32 such marker
+       nets, one of them in 36 of 102 markers, shorted to the supply
+       straps on Metal4).
+     - serious
+     - Each round records the guides of every net it routes; a marker
+       net with no record loses its wires and is guided over its pins'
+       gcells on Metal1 to Metal5.
+     - commit 2d40c10; r24's fourth round (``runs/r24.rst``), on a
+       database whose earlier nets still had no record: 97 markers, none
+       with a supply net, 72 of them on three long nets whose box crosses
+       banks' obstructions. Guides that avoid the banks, and a round on a
+       run that records from its first round, are not yet tried (open)
 
 Reset tests
 -----------

@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r24: ECO rounds 3 and 4 on a copy of r23's round 2 (trial, ECO_ROUNDS 3 and 4, 16 passes)
+     - ce45b31 (round 3), 2d40c10 (round 4)
+     - round 3: routing, antenna, electrical and slack checks only (no sign-off); round 4: the ECO's own reading
+     - +0.175 (round 3, sign-off's slack check); +0.149 (round 4, flow)
+     - 0
+     - +0.098 (round 3, fast)
+     - 0
+     - round 3: 102 router markers; 87 short, 8 spacing markers, 45 shorts (routing check); 8 antenna nets; slew 118, capacitance 8 at slow; round 4: 97 router markers, none with a supply, 2 antenna nets
+     - 
    * - r23: r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree; ECO round 2 resumed at 84ec48c; sign-off at df33289 and again at a4e0a25
      - 4b2cdb8, 84ec48c, df33289, a4e0a25 (stages to the tree: 3e554e2, the same sources)
      - sign-off at a4e0a25: SIGNOFF OPEN (open: routing, antenna, drc, lvs, electrical; each item on its own row); at df33289 FAIL on the pending row rule/M4.b alone, removed at 4635a15; ECO round 1 -1.218 ns, 437 router markers; round 2 +0.320 ns, 233 router markers, 18 antenna nets
@@ -529,6 +538,7 @@ Records:
 - r21: full channels, and repeaters along the router's own routes
 - r22: the flow with the new global-route adjustments and the shift mode's scan_en
 - r23: the global route with r19's adjustments again, the ECO, and the first sign-off that times scan_en in shift
+- r24: two more ECO rounds on r23, and guides for the nets that a round's repair makes
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -112,7 +112,18 @@ What is open:
   (55 LVS shorts, one joining VDD and VSS through a signal net; 7 M2.b, 7 M5.b and 2 TM1.b DRC markers). A round 2 run in round 1's session and one resumed
   from the saved round 1 route different numbers of nets (r20 8,513
   against r19's 8,064; r23's first try 7,842 against 8,105); why has
-  not been looked into.
+  not been looked into. r24 (`runs/r24.rst`, a trial on a copy of
+  r23's build, no whole sign-off) ran a third round: 102 router
+  markers, and in the routing check 87 short markers, 8 spacing markers
+  and 45 traced shorts (r23: 201, 18 and 117), 8 antenna nets, setup
+  +0.175 ns; 36 of its markers stood on one net that an earlier
+  round's repair made, which the ECO could not route again because it
+  recorded no guides for such nets (FP-12, mended at commit 2d40c10).
+  A fourth round with that commit routed those nets again: 97
+  markers, none of them with a supply net any more, 72 of them on three
+  such nets guided by one box over their pins' gcells, which crosses
+  banks where only Metal5 is free; 2 antenna nets, setup +0.149 ns by
+  the ECO's own reading. No sign-off check has read round 4.
 - Antennas: 18 nets, which the ECO's second round routed again without
   a diode of their own.
 - Slew and capacitance: 115 slew and 7 capacitance misses at slow (53
