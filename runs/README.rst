@@ -382,12 +382,12 @@ Area is the standard-cell area.
      - 
    * - r24: ECO rounds 3 and 4 on a copy of r23's round 2 (trial, ECO_ROUNDS 3 and 4, 16 passes)
      - ce45b31 (round 3), 2d40c10 (round 4)
-     - round 3: routing, antenna, electrical and slack checks only (no sign-off); round 4: the ECO's own reading
-     - +0.175 (round 3, sign-off's slack check); +0.149 (round 4, flow)
+     - routing, antenna, electrical and slack checks only, after each round (no sign-off)
+     - +0.175 (round 3), +0.149 (round 4), sign-off's slack check
      - 0
-     - +0.098 (round 3, fast)
+     - +0.098 (rounds 3 and 4, fast)
      - 0
-     - round 3: 102 router markers; 87 short, 8 spacing markers, 45 shorts (routing check); 8 antenna nets; slew 118, capacitance 8 at slow; round 4: 97 router markers, none with a supply, 2 antenna nets
+     - round 3: 102 router markers; 87 short, 8 spacing markers, 45 shorts (routing check); 8 antenna nets; slew 118, capacitance 8 at slow; round 4: 97 router markers, none with a supply; 106 short, 2 spacing markers, 17 shorts (routing check); 2 antenna nets; slew 126, capacitance 6 at slow
      - 
    * - r23: r22's clone at 4b2cdb8 (adjustments 0.5 and 0.35 again, scan_en free in shift), from r22's tree; ECO round 2 resumed at 84ec48c; sign-off at df33289 and again at a4e0a25
      - 4b2cdb8, 84ec48c, df33289, a4e0a25 (stages to the tree: 3e554e2, the same sources)

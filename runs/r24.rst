@@ -105,16 +105,34 @@ Metal5 guides these nets through the SRAMs' obstructions. Guides taken
 from the gcells of the nets' old wires, or a box on Metal5 alone where
 it crosses a bank, are not yet written or tried.
 
-No GDS, picture or sign-off check was made of round 4: the session's
-time was spent by then. Its databases remain in the build folder of the
-trial (``eco_round_4.odb`` and the final files).
+The GDS of round 4 (02:54 to 03:01 UTC), then ``signoff run
+signoff/psc_chip.toml --only routing,antenna,electrical,slack -j 4``
+with its own output folder (from 03:01 UTC; no sign-off):
+
+- slack: 39 of 39 items pass; worst setup/hold (ns) func +0.149/+0.307
+  slow, +2.068/+0.179 typical, +2.031/+0.098 fast; shift +3.569/+0.307,
+  +5.286/+0.173, +6.191/+0.098.
+- antenna: 2 nets, worst ``u_core.bank_rd_data[283]`` on Metal3, ratio
+  224.86 against 200.
+- electrical: slew on 126, 65 and 34 pins at slow, typical and fast
+  (worst ``fanout27879/A`` 5.454 ns); capacitance on 6, 2 and 1 pins,
+  now with bank 3's ``A_DOUT[16]`` (81.6 fF at slow against 64 fF) and
+  ``fanout30887/X`` (1,230 fF against 1,200 fF). So the rounds' new
+  routes of SRAM outputs move the capacitance misses from one bank
+  output to another rather than end them.
+- routing (03:01 to 03:23 UTC): short markers on Metal2 44, Metal3
+  28, Metal4 16 and Metal5 18, spacing markers on Metal2 1 and
+  TopMetal1 1, 17 shorts in the trace (round 3: 45; r23: 117), none of
+  them with a supply; the Metal3 and Metal4 short markers are mostly
+  ``net32172`` against a macro's obstruction. 9.28 m of wire.
 
 What is open
 ------------
 
 - A whole sign-off of r24; the rows of ``signoff/pending`` would change
-  with it (round 3 clears five routing items, all capacitance misses at
-  typical and fast, and adds a Metal3 short).
+  with it (round 3 cleared five routing items and the capacitance
+  misses at typical and fast, and added a Metal3 short; round 4 has
+  capacitance misses at every corner again).
 - Guides for marker nets without a record that do not cross the banks'
   obstructions (above).
 - Slew stays as in r23 (the detours round the west street, FP-5, FP-6).

@@ -122,8 +122,10 @@ What is open:
   A fourth round with that commit routed those nets again: 97
   markers, none of them with a supply net any more, 72 of them on three
   such nets guided by one box over their pins' gcells, which crosses
-  banks where only Metal5 is free; 2 antenna nets, setup +0.149 ns by
-  the ECO's own reading. No sign-off check has read round 4.
+  banks where only Metal5 is free; by the sign-off's routing, antenna,
+  electrical and slack checks alone, 106 short and 2 spacing markers and 17 traced shorts (r23: 117), 2 antenna nets, slew on
+  126 pins and capacitance on 6 at slow, setup +0.149 ns and hold
+  +0.098 ns.
 - Antennas: 18 nets, which the ECO's second round routed again without
   a diode of their own.
 - Slew and capacitance: 115 slew and 7 capacitance misses at slow (53
