@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 CONFIG := signoff/psc_chip.toml
 
-.PHONY: all ci check-function check-early check-floorplan cases signoff clean
+.PHONY: all ci check-function check-faults check-early check-floorplan cases signoff clean
 
 all: place
 
@@ -33,10 +33,14 @@ check-floorplan: $(FLOW_OUT)/place_global.odb
 	  > $(FLOW_OUT)/reports/check_floorplan_bad.txt 2>&1; test $$? -eq 1
 	grep -q 'FAIL  settings       bank3 pins north' $(FLOW_OUT)/reports/check_floorplan_bad.txt
 
+# planted faults that a test must catch
+check-faults:
+	signoff run $(CONFIG) --only faults -j 4 --out build/signoff/faults
+
 # sign-off function checks beside the flow, then the checks on the placed database
 ci:
 	$(MAKE) -j 2 check-function place_global
-	$(MAKE) check-early check-floorplan check-reset check-reset-bad
+	$(MAKE) check-faults check-early check-floorplan check-reset check-reset-bad
 
 # the whole flow to GDS and its picture, then the sign-off command and the
 # project's own layout, reset and scan checks, each run whatever the others

@@ -174,3 +174,157 @@ the seven older runs 45.0 s against 39.3 s before, so most of the rise
 comes from the load. The sign-off notes that runs over 40 s in all slow
 its gate-level and mutant checks. Gate-level simulation, the other
 sign-off checks and ``make ci`` were not run.
+
+Start edge of a fan
+-------------------
+
+The following change to ``raster_lane`` passed all eight runs of the
+bench::
+
+    assign row_ep[0] = '1;        // was '0
+
+The lanes receive the edge values minus one and cover a pixel when
+``a_ep[j] + column_ep[i]`` is not negative, where ``a_ep[j]`` is the
+block's value plus ``row_ep[j]``. With ``row_ep[0]`` at -1, a pixel in the
+first row of its block (y mod 4 = 0) is covered only for E_p >= 2, while
+the interface specification, section Drawing a spoke, covers it for
+E_p > 0. Every other pixel and the block tests of the walk are unchanged.
+The frame therefore differs only at a pixel of such a row whose centre
+lies exactly one unit inside the start edge of a fan, and only if no other
+fan draws that pixel as bright. With the fault every frame of the bench
+still matched.
+
+``test=azimuth`` now ends with eight one-count fans from host table
+entries. For each fan we chose a pixel with y mod 4 = 0 and loaded
+T[a - 1] and T[2048 - a], the sine and cosine of p = a - 1, with an
+integer solution of C_p X2 - S_p Y2 = 1 whose length is within 1.1 of
+65,535, so that the wedge setup still forms a bounding box for the fan and
+does not walk the whole frame. The azimuth a keeps its own entries and is
+the first code clockwise of the pixel, and the spoke's seed puts a sample
+of at least 240 under the pixel, which is then drawn at 15. Together the
+pixels give each x mod 4 in block rows of both lanes. ``CTRL.raster_en``
+is 0 while the entries are written, as the interface specification
+requires. The older step for the other edge writes its entries with
+``raster_en`` at 1 while the lanes are idle, which the specification
+does not allow; it is left as it stands and listed here as a weakness of
+that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel (x, y)
+     - x mod 4
+     - Lane
+     - a
+     - T[a - 1]
+     - T[2048 - a]
+     - Sample
+   * - (348, 176)
+     - 0
+     - 0
+     - 1122
+     - 49,701
+     - 42,716
+     - 121
+   * - (364, 180)
+     - 0
+     - 1
+     - 1255
+     - 53,793
+     - 37,432
+     - 132
+   * - (341, 112)
+     - 1
+     - 0
+     - 701
+     - 33,544
+     - 56,299
+     - 167
+   * - (317, 108)
+     - 1
+     - 1
+     - 515
+     - 25,220
+     - 60,487
+     - 159
+   * - (446, 136)
+     - 2
+     - 0
+     - 1318
+     - 55,516
+     - 34,825
+     - 224
+   * - (358, 200)
+     - 2
+     - 1
+     - 1401
+     - 57,629
+     - 31,204
+     - 116
+   * - (391, 148)
+     - 3
+     - 0
+     - 1174
+     - 51,340
+     - 40,731
+     - 172
+   * - (327, 164)
+     - 3
+     - 1
+     - 865
+     - 40,351
+     - 51,638
+     - 116
+
+The lane column is worked out from the block rows of the box that the
+wedge setup forms for the fan; the run does not report which lane drew
+each pixel. The step comes last in the
+run because every header that ends a spoke takes its seed from the run's
+random sequence, so a step placed earlier would change the samples of all
+later spokes. As placed, the program before it is unchanged, and the
+expected frame changes only inside the eight fans, whose 166 pixels no
+other fan of the run reaches.
+
+We ran ``tb/run.sh`` on the RTL as written and on a copy of the checkout
+with the one line changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - Result
+   * - as written
+     - ``tb/run.sh azimuth``, with the new step
+     - BENCH PASS, 2.8 s
+   * - with the fault
+     - ``tb/run.sh``, all eight runs before the new step
+     - BENCH PASS in every run, ``test=azimuth`` 2.4 s
+   * - with the fault
+     - ``tb/run.sh azimuth``, with the new step
+     - BENCH FAIL, 2.7 s
+
+With the fault the run fails at the frame check of the new step, on
+exactly the eight pixels::
+
+    ERROR (azimuth, step 5): frame 1: 8 pixels differ from the model
+        pixel (317, 108): expected f, seen 0
+        pixel (341, 112): expected f, seen 0
+        ...
+        pixel (358, 200): expected f, seen 0
+
+The change is kept as a planted fault, ``tests/faults/row_ep_start_edge.patch``,
+under ``[[fault]]`` in ``signoff/psc_chip.toml`` with
+``fails = "bench:run/test=azimuth"``, so the sign-off's fault check
+(``make check-faults``, part of ``make ci``) applies it to a copy of the
+project and requires that run to go from pass to fail. It passed::
+
+    PASS  faults       1 of 1 items passed, 33 s
+
+``signoff run signoff/psc_chip.toml --only bench -j 4`` on the RTL as
+written passed 13 of 13 items, with 22.1 s of runs in all and 2.6 s for
+``test=azimuth``. Its verdict is SIGNOFF PARTIAL, because only the bench
+group was run. With the new step, ``signoff run signoff/psc_chip.toml
+--only lock,design,bench,coverage,mutants -j 3`` passed all five checks
+(bench 13 of 13; the mutant survivors are 19, 106 and 108, as before).
+Gate-level simulation was not run with the new step.

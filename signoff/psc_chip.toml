@@ -121,3 +121,8 @@ reason = "chip reset into the reset synchronizers of clk_core and vid_clk; the v
 # does; on this die they add over an hour to every run.
 [decks]
 extra_rules = false
+
+# faults the bench must catch
+[[fault]]
+patch = "tests/faults/row_ep_start_edge.patch"
+fails = "bench:run/test=azimuth"

@@ -609,6 +609,37 @@ def azimuth():
     sc.terminate(gap=3000)
     sc.wait_idle()
     sc.read(m.STEP_COUNT)
+
+    # Entries for p = a - 1 that put one pixel centre (x, y) at E_p = 1, the
+    # smallest value that is covered. Every pixel has y mod 4 = 0, the first
+    # row of its block, and together they give each x mod 4 in rows of both
+    # lanes. No other fan of the run reaches these pixels. The step stays last,
+    # because every header that ends a spoke takes a seed, and an earlier step
+    # would change the samples of the later spokes.
+    sc.step("table entries that put pixel centres one unit inside the fan at its start edge")
+    start_cases = ((348, 176, 1122, 49701, 42716), (364, 180, 1255, 53793, 37432),
+                   (341, 112, 701, 33544, 56299), (317, 108, 515, 25220, 60487),
+                   (446, 136, 1318, 55516, 34825), (358, 200, 1401, 57629, 31204),
+                   (391, 148, 1174, 51340, 40731), (327, 164, 865, 40351, 51638))
+    for x, y, a, sine_value, cosine_value in start_cases:
+        sc.ctrl(0)
+        sc.load_entries([a, a - 1])
+        sc.write(m.SINE_ADDR, a - 1)
+        sc.write(m.SINE_DATA, sine_value)
+        sc.write(m.SINE_ADDR, 2048 - a)
+        sc.write(m.SINE_DATA, cosine_value)
+        sc.ctrl(BASE_CTRL)
+        table = sc.chip.table
+        x2, y2 = 2 * x - 511, 511 - 2 * y
+        assert m.cosine(table, a - 1) * x2 - m.sine(table, a - 1) * y2 == 1
+        sample = (sc.chip.regs[m.SPP] * (m.sine(table, a) * x2 + m.cosine(table, a) * y2)) >> 25
+        bright = next(seed for seed in range(1, 1 << 16) if m.sample_value(sample, seed) >= 240)
+        assert sc.chip.frame[y, x] == 0
+        sc.spoke(a, beats=300, seed=bright, gap=3000, preload=False)
+        sc.terminate(gap=3000)
+        sc.wait_idle()
+        assert sc.chip.frame[y, x] == 15
+    sc.read(m.STEP_COUNT)
     sc.check_frame()
     sc.finish()
 
