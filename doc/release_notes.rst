@@ -91,8 +91,13 @@ signed off.
 - In ``shift``, where ``rst_n`` resets every flop directly, the
   crossings check lists it under an entry of its own (scheme other);
   the tester holds ``rst_n`` high through shift and capture.
-- Each row of ``signoff/pending`` names one failing item of r23, so a
-  new failing item of any check fails the sign-off.
+- Each row of ``signoff/pending`` names one failing item, so a new
+  failing item of any check fails the sign-off. The rows give r23's
+  figures, and three rows (Metal3 shorts in the routing check, M4.b and
+  M4.e inside bank 5 in the DRC) give those of a ``make signoff`` from a
+  clean checkout at commit d2efe83, which r23 does not have.
+- The ``azimuth`` run of the bench ends with eight pixels one unit inside
+  the start edge of a fan, in the first row of their blocks.
 - The hand-off views are written from r23: the ``shift`` models carry
   the setup and hold arcs of ``scan_en`` (107 arcs, against 99 in 1.0).
 - The ECO gives a net that lost its wires, and got no guides from the

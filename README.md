@@ -23,17 +23,26 @@ quarter, and the pad ring.
 ## Targets and results
 
 The design is not signed off. The figures are from r23 (`runs/r23.rst`),
-the flow files of the head of main (unchanged since commit 84ec48c)
+the flow files as they stood from commit 84ec48c to commit df33289
 taken from the global route to GDS in a clean clone, and from its
-sign-off at commit a4e0a25 (rows of `signoff/pending` as they stand,
-lock compared) with
+sign-off at commit a4e0a25 (rows of `signoff/pending` as they stood
+there, lock compared) with
 `signoff run signoff/psc_chip.toml -D flow=CLONE/build/flow --record -j 12`:
 verdict SIGNOFF OPEN, every failing item on its own row of
 `signoff/pending`. r23 reused the databases of r22 up to the clock
 tree (same sources), ran its ECO's first round in one session and its
 second resumed from the saved first round with commit 84ec48c, so no
-single `make signoff` from a clean clone made it. The wedge time comes from the bench alone and is of the
-head of main.
+single `make signoff` from a clean clone made it. Since then the ECO
+has changed (commit 2d40c10), so the flow at the head of main does not
+make r23. A `make signoff` from a clean checkout at commit d2efe83, run
+on two other machines, failed on three items that r23 does not have: 2
+Metal3 short markers in the routing check, and 3 Metal4 space markers
+(M4.b) and 1 Metal4 wide-line space marker (M4.e) in the DRC, inside
+bank 5 at the west edge of its VSS strap. These now stand on rows of
+their own in `signoff/pending` with those figures. The other rows give
+r23's figures; that run's figures for them are not known here, and no
+such run has been made on this machine. The wedge time comes from the
+bench alone and is of the head of main.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,14 +57,14 @@ head of main.
 | Utilization of the core left by notch, macros, halos | 53% at the start | 70.2% routed | r23, `make check-layout` |
 | Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.056 to 3.462 ns at slow, spread 0.352 ns; 1.263 to 1.441 ns at fast, spread 0.165 ns | r23, `make clock-report` |
 | Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow | banks 0 to 4 1.113 to 1.194 ns; bank 7 1.204 ns; bank 5 0.672, bank 6 0.824, line buffer 1.376, sine table 1.664 ns; clocks check PASS | r23, `make clock-report` and sign-off |
-| Routing | no marker, no overflow | overflow 0; 201 short markers (Metal2 50, Metal4 62, Metal5 88, TopMetal1 1), 18 spacing markers (Metal2 7, Metal4 3, Metal5 7, TopMetal1 1), 2 Via4 cut spacing, and 117 shorts in the trace; 2 of 12 items pass; left by the ECO (233 router markers after round 2) | r23, sign-off |
+| Routing | no marker, no overflow | overflow 0; 201 short markers (Metal2 50, Metal4 62, Metal5 88, TopMetal1 1), 18 spacing markers (Metal2 7, Metal4 3, Metal5 7, TopMetal1 1), 2 Via4 cut spacing, and 117 shorts in the trace; 2 of 12 items pass; left by the ECO (233 router markers after round 2). At d2efe83 from a clean checkout, also 2 Metal3 short markers | r23, sign-off; clean checkout at d2efe83 on two other machines |
 | Static IR drop | 3% per rail | VDD 10.4 mV (0.86%), VSS 8.9 mV (0.74%); ir and power checks PASS (105.6 mW at typical on the workload, by the power check) | r23, sign-off |
-| DRC, LVS | clean | LVS 25 of 26 items: 55 shorts, one of them joining VDD and VSS through a signal net, from the routing shorts; DRC: 16 markers (7 M2.b, 7 M5.b, 2 TM1.b) at the same places | r23, sign-off |
+| DRC, LVS | clean | LVS 25 of 26 items: 55 shorts, one of them joining VDD and VSS through a signal net, from the routing shorts; DRC: 16 markers (7 M2.b, 7 M5.b, 2 TM1.b) at the same places. At d2efe83 from a clean checkout, also 3 M4.b and 1 M4.e markers inside bank 5 | r23, sign-off; clean checkout at d2efe83 on two other machines |
 | Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +1.048 ns, longest return bank 6 7,646 um at +5.091 ns (`runs/bank_table.rst`) | r23, `make check-layout` |
 | TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; TopMetal2 spacing; 4 chains of 3,202, 3,202, 3,202 and 3,200 flushed) | r23, `make check-layout` |
 | Hand-off views | written, read back, models against flat timing | r23's, written at commit a4e0a25: 13 files with a manifest; each read back; 93 arcs per `func` model and 107 per `shift` model (with the setup and hold arcs of `scan_en`), each within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs | r23, `make views check-views check-views-bad` |
 | Four-state reset simulation | no control output unknown | PASS | r23, `make check-reset`; CI |
-| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage, mutants, gate-level simulation, equivalence, crossings, rtl PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst` | r23, sign-off |
+| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage, mutants, gate-level simulation, equivalence, crossings, rtl PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst`; `test=azimuth` now ends with eight pixels one unit inside a fan's start edge and fails with `row_ep[0]` of `raster_lane` set to -1, which every other run passes | r23, sign-off; head of main, `tb/run.sh` |
 | Die area | at most 15,454,334 um2 | 15,454,333 um2 (3,931.2 um square) | floorplan of every run since place-3 |
 
 ## Status
@@ -70,10 +79,13 @@ clean clone whose final files it read, from 21:56 UTC on 2026-12-31
 
     SIGNOFF OPEN psc_chip (not signed off): 24 passed; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Each open item stands on its own row of `signoff/pending`: routing (10
-items), antenna, LVS shorts, DRC M2.b, M5.b and TM1.b, and slew and
-capacitance at every corner in both modes; no row is without a failing
-item. The lock check compared the specification's limits (PASS). Every
+Each open item of that run stood on its own row of `signoff/pending`:
+routing (10 items), antenna, LVS shorts, DRC M2.b, M5.b and TM1.b, and
+slew and capacitance at every corner in both modes; no row was without a
+failing item. The three rows added since, for the clean checkout at
+d2efe83 (routing `rules/Short/Metal3`, DRC `rule/M4.b` and `rule/M4.e`),
+have nothing under them on r23, so the same sign-off of r23's files with
+the rows as they stand now would fail on those three rows. The lock check compared the specification's limits (PASS). Every
 figure (slack, electrical, antenna, routing, DRC, LVS, power and IR) is
 the same as in r23's first sign-off at commit df33289 (18:55 to
 21:03 UTC), whose verdict was FAIL on one item alone, the row
@@ -149,7 +161,10 @@ What is open:
 - r23 is not one `make signoff` from a clean clone: it reused r22's
   databases to the clock tree and resumed its ECO's second round from
   the first. Such a run would take ten hours or more on this machine,
-  over the 5.5-hour aim.
+  over the 5.5-hour aim. The one made at d2efe83 on two other machines
+  gave the Metal3 shorts and the Metal4 spacing inside bank 5 (M4.b 3,
+  M4.e 1) that r23 does not have; their cause has not been looked into,
+  since that run's database was not rebuilt here.
 - The release run of the sign-off (`--release`) has not run to its end;
   with open items it fails by rule.
 - Mutant survivors 19, 106 and 108 (`runs/mutants.rst`), which no port
@@ -191,7 +206,9 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement, the sign-off's early check of
+checks, its fault check (each fault listed under `[[fault]]` in
+`signoff/psc_chip.toml` is planted in a copy and must fail the bench
+run it names), the flow through global placement, the sign-off's early check of
 the placed database, the floorplan and scan check (which must also fail
 on the bad settings in `tests/cases/floorplan_bad.cfg`), and the
 four-state reset simulation with its failing case.
@@ -208,6 +225,7 @@ four-state reset simulation with its failing case.
 | `make clock-report` | register clock latency, skew and SRAM advance of the final layout at slow and fast, one corner a run |
 | `make check-reset`, `check-reset-bad` | four-state reset simulation in Icarus, and its failing case |
 | `make check-function` | sign-off lock, design, bench, coverage and mutants |
+| `make check-faults` | sign-off fault check: each planted fault of `tests/faults/` must fail its bench run |
 | `make check-early`, `check-floorplan` | sign-off early check and the floorplan check on the placed database |
 | `make model` | Murphi models of the frame-bank pipeline (needs the Debian package `rumur`) |
 | `make cases` | the bench's expected data, from the reference model |
