@@ -178,8 +178,8 @@ sign-off checks and ``make ci`` were not run.
 Start edge of a fan
 -------------------
 
-The following change to ``raster_lane`` passed all eight runs of the
-bench::
+Every run of the bench but the last step of ``test=azimuth`` passes
+with this change to ``raster_lane``::
 
     assign row_ep[0] = '1;        // was '0
 
@@ -191,10 +191,10 @@ the interface specification, section Drawing a spoke, covers it for
 E_p > 0. Every other pixel and the block tests of the walk are unchanged.
 The frame therefore differs only at a pixel of such a row whose centre
 lies exactly one unit inside the start edge of a fan, and only if no other
-fan draws that pixel as bright. With the fault every frame of the bench
-still matched.
+fan draws that pixel as bright. No frame of the other runs has such a
+pixel.
 
-``test=azimuth`` now ends with eight one-count fans from host table
+``test=azimuth`` ends with eight one-count fans from host table
 entries. For each fan we chose a pixel with y mod 4 = 0 and loaded
 T[a - 1] and T[2048 - a], the sine and cosine of p = a - 1, with an
 integer solution of C_p X2 - S_p Y2 = 1 whose length is within 1.1 of
@@ -327,4 +327,8 @@ written passed 13 of 13 items, with 22.1 s of runs in all and 2.6 s for
 group was run. With the new step, ``signoff run signoff/psc_chip.toml
 --only lock,design,bench,coverage,mutants -j 3`` passed all five checks
 (bench 13 of 13; the mutant survivors are 19, 106 and 108, as before).
-Gate-level simulation was not run with the new step.
+The sign-off's gate-level simulation with the new step
+(``--only gatesim -j 3``) passed all eight runs on the synthesized
+netlist, from three random starts and from all ones (590 s). Its items on
+the final netlist could not run, since no final database was built on
+this machine for it, so that half stands unchecked.
