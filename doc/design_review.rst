@@ -573,7 +573,7 @@ answers it.
        signed off.
      - from commit 66a71b1 each row names one item (``rules/Short/Metal5``,
        ``rule/M2.b``, ``slew/func/slow_1p08V_125C`` and so on), with r23's
-       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it; the sign-off again at commit a4e0a25 on r23's files read SIGNOFF OPEN, every failing item on its own row and no row without a failing item (closed)
+       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it; the sign-off again at commit a4e0a25 on r23's files read SIGNOFF OPEN, every failing item on its own row and no row without a failing item; from r25 the rows for routing rules, DRC rules of the metal layers and capacitance take every item of their kind, since those items change between runs (FP-13) (closed)
    * - FP-12
      - The ECO wrote to its guide record only the nets that lost their
        wires, never the nets that its repair made, and let a marker net
@@ -588,8 +588,27 @@ answers it.
      - commit 2d40c10; r24's fourth round (``runs/r24.rst``), on a
        database whose earlier nets still had no record: 97 markers, none
        with a supply net, 72 of them on three long nets whose box crosses
-       banks' obstructions. Guides that avoid the banks, and a round on a
-       run that records from its first round, are not yet tried (open)
+       banks' obstructions. r25 ran both rounds with the record from
+       the first: no marker net lacked guides, and round 2 still ended
+       with 543 router markers (86 short and 5 spacing markers by the
+       routing check). Guides that avoid the banks are not yet tried
+       (open)
+   * - FP-13
+     - The items that the ECO's routes leave change between runs of the
+       same sources, so rows of ``signoff/pending`` written item by item
+       from one run fail another. A ``make signoff`` at commit d2efe83 on
+       two other machines failed on Metal3 shorts and on DRC M4.b and
+       M4.e inside bank 5's outline, which r23 had not; r25, the same
+       sources here, had none of those DRC markers, and eleven rows written
+       for r23 and for that run had nothing under them.
+     - serious
+     - The rows for routing rules, DRC rules of the metal layers and
+       capacitance take every item of their kind (``rules/*``,
+       ``rule/*M*``, ``capacitance/*``) and give each run's figures. The
+       detailed route before the ECO repeats exactly (r25's passes equal
+       r19's); why the ECO does not has not been found.
+     - r25's second sign-off (``runs/r25.rst``): SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one. The cause of
+       the variation (open)
 
 Reset tests
 -----------

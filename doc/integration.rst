@@ -387,15 +387,18 @@ Status
 
 The README states whether the block is signed off and gives the figures
 of the latest runs. r20 (release 1.0) went through the sign-off (verdict OPEN) with the
-enable held at 1 in ``shift``. r23 (``runs/r23.rst``, not signed off) is the
-latest layout with a whole sign-off (verdict SIGNOFF OPEN at commit
-a4e0a25, every failing item on its own row). It meets setup and hold in
-both modes at every corner (``func`` at slow +0.320 ns, hold +0.092 ns
-at fast), with ``scan_en`` timed in ``shift`` (+3.558 ns of setup at
-slow, +0.274 ns of hold at fast at the enable pins). It misses the slew
-limit on 115 pins and the capacitance limit on 7 at slow, and the
-antenna ratio on 18 nets; its routing, LVS and DRC fail on shorts and
-spacing markers that the ECO's routes left (201 short markers and 117 traced shorts, 55 LVS shorts with VDD joined to VSS through a signal net among them, and 16 DRC spacing markers). The
+enable held at 1 in ``shift``. r25 (``runs/r25.rst``, not signed off) is the
+latest layout with a whole sign-off (SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one), and the first built
+from a clean clone in one go. It meets setup and hold in both modes at
+every corner (``func`` at slow +0.334 ns, hold +0.078 ns at fast), with
+``scan_en`` timed in ``shift`` (worst setup of that mode +3.380 ns at
+slow, from ``rst_n``). It misses
+the slew limit on 81 pins and the capacitance limit on 4 at slow, and
+the antenna ratio on 37 nets; its routing, LVS and DRC fail on shorts
+and spacing markers that the ECO's routes left (86 short markers and
+70 traced shorts, 46 LVS shorts with VDD joined to a signal net among
+them, and 6 DRC spacing markers). The hand-off views above are still
+r23's. The
 SRAM timing is taken from the macros' Liberty models and their layout is
 an abstract until the GDS is merged, so every SRAM figure is an
 estimate.

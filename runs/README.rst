@@ -380,6 +380,15 @@ Area is the standard-cell area.
      - 
      - not reached
      - 
+   * - r25: the whole chain from an empty build folder in a clone at d2efe83, one session, new machine
+     - d2efe83 (flow), 2c12a6d (sign-off)
+     - sign-off: SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one; first sign-off with r23's rows FAIL on eleven rows with nothing under them; ECO round 1 +0.344 ns, 451 router markers; round 2 +0.334 ns, 543 router markers, 37 antenna nets
+     - +0.334 (sign-off, func slow); +3.380 shift slow
+     - 0
+     - +0.078 (sign-off, fast, both modes)
+     - 0
+     - 86 short, 5 spacing markers, 70 shorts (routing check); 46 LVS shorts (VDD to a signal net among them); DRC M2.b 4, M4.b 2; 37 antenna nets; slew 81, capacitance 4 at slow; 9.22 m
+     - 1.927
    * - r24: ECO rounds 3 and 4 on a copy of r23's round 2 (trial, ECO_ROUNDS 3 and 4, 16 passes)
      - ce45b31 (round 3), 2d40c10 (round 4)
      - routing, antenna, electrical and slack checks only, after each round (no sign-off)
@@ -539,6 +548,7 @@ Records:
 - r22: the flow with the new global-route adjustments and the shift mode's scan_en
 - r23: the global route with r19's adjustments again, the ECO, and the first sign-off that times scan_en in shift
 - r24: two more ECO rounds on r23, and guides for the nets that a round's repair makes
+- r25: the whole chain from a clean clone in one session, and rows of the pending list that hold across runs
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

@@ -329,6 +329,6 @@ group was run. With the new step, ``signoff run signoff/psc_chip.toml
 (bench 13 of 13; the mutant survivors are 19, 106 and 108, as before).
 The sign-off's gate-level simulation with the new step
 (``--only gatesim -j 3``) passed all eight runs on the synthesized
-netlist, from three random starts and from all ones (590 s). Its items on
-the final netlist could not run, since no final database was built on
-this machine for it, so that half stands unchecked.
+netlist, from three random starts and from all ones (590 s), and in r25's
+sign-off it passed on both netlists (16 of 16 items, ``runs/r25.rst``),
+as did the fault check (1 of 1).

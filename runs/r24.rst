@@ -6,8 +6,9 @@ extraction, ``runs/r23.rst``) on through more rounds of the ECO
 (``flow/eco_incr.tcl``), in a clone of main with a copy of r23's build
 folder, on the same machine (15 cores at 2.0 GHz, 12 router threads).
 It is a trial of further rounds, not a sign-off: the flow's default is
-two rounds, and no whole sign-off has read r24's files. The sign-off of
-record stays r23's (SIGNOFF OPEN at commit a4e0a25).
+two rounds, and no whole sign-off has read r24's files. When it ran,
+the sign-off of record was r23's (SIGNOFF OPEN at commit a4e0a25); it
+is now r25's (``runs/r25.rst``).
 
 Round 3
 -------
