@@ -1,27 +1,23 @@
 # ECO on the routed database, in rounds. Each round repairs on the
 # extracted wires as the sign-off reads them, legalizes only the new and
-# changed cells, routes again only the nets whose pins changed or moved
-# (clean nets keep their wires), and extracts the result; the next round
-# starts from that extraction. The rounds end when the router leaves no
-# marker and the extraction shows no antenna, slew, capacitance, setup or
-# hold miss, or after two. Writes eco.odb and the final files.
+# changed cells, gives the new and changed nets guides by the incremental
+# global route, routes the whole chip again on its guides and extracts the
+# result; the next round starts from that extraction. The rounds end when
+# the router leaves no marker and the extraction shows no antenna, slew,
+# capacitance, setup or hold miss, or after ECO_ROUNDS. Writes eco.odb and
+# the final files.
 set out $::env(FLOW_OUT)
 set reports $out/reports
-# ECO_ROUNDS caps the rounds (2 unless set). ECO_RESUME=N starts from the
-# database and extraction that round N wrote (eco_round_N.odb,
-# eco_N_max.spef, eco_N_min.spef) and goes on with round N + 1, or only
-# writes the final files when N has reached the cap.
-# On r19, rounds 1 and 2 of 10 passes took 42 and 43 minutes and left 451
-# and 109 router markers; a third round of up to 16 passes, tried on a
-# copy, left 30 markers in 45 minutes more and changed no slew or
-# capacitance figure. Two rounds keep a make signoff from a clean clone
-# to about five and a half hours.
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# ECO_ROUNDS caps the rounds (1 unless set): each round's route takes as
+# long as the first detailed route. ECO_RESUME=N starts from the database
+# and extraction that round N wrote (eco_round_N.odb, eco_N_max.spef,
+# eco_N_min.spef) and goes on with round N + 1, or only writes the final
+# files when N has reached the cap.
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
-# ECO_DR_ITERS caps the detailed-route passes of a round (10 unless set).
-# On r18's first round, passes 0 to 9 took 24 minutes (32,494 violations
-# to 874) and passes 10 to 16 took 2 h 26 min (874 to 657).
-set dr_iters [expr {[info exists ::env(ECO_DR_ITERS)] ? $::env(ECO_DR_ITERS) : 10}]
+# ECO_DR_ITERS caps the detailed-route passes of a round (20 unless set,
+# as in flow/route.tcl).
+set dr_iters [expr {[info exists ::env(ECO_DR_ITERS)] ? $::env(ECO_DR_ITERS) : 20}]
 read_db [expr {$resume ? "$out/eco_round_$resume.odb" : "$out/route.odb"}]
 source flow/setup.tcl
 # Pinned, like every stage, so that it repeats exactly. 12 threads: the
@@ -166,114 +162,6 @@ proc markers {file} {
   set count [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
   return $count
-}
-
-proc marker_nets {file} {
-  set nets {}
-  if {[file exists $file]} {
-    set drc [open $file]
-    foreach {source name} [regexp -all -inline {net:(\S+)} [read $drc]] {
-      dict set nets $name 1
-    }
-    close $drc
-  }
-  return $nets
-}
-
-# Nets whose guides on record (GUIDE_FILES, as read_guide_files) pass
-# within one gcell of a marker of the detailed route's report FILE, on the
-# marker's layer or the routing layer next to it. The router routes a
-# marker's own nets around every wired net, and where the marker sits
-# against a supply strap or in a full channel it finds no room: r16b's
-# rounds took the markers from 304 to 272, 70 and 54 while the same
-# places stayed short. With the neighbours unwired as well, the router
-# can move them. Stops if the report has markers but no box could be read.
-proc marker_neighbours {file guide_files} {
-  set found {}
-  if {![file exists $file]} {
-    return $found
-  }
-  set drc [open $file]
-  set text [read $drc]
-  close $drc
-  set count [regexp -all -line {^\s*violation type} $text]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gcell [expr {int(7.2 * $dbu)}]
-  set layers {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend layers [$layer getName]
-    }
-  }
-  set keys {}
-  set boxes 0
-  foreach {all x0 y0 x1 y1 name} [regexp -all -inline \
-      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $text] {
-    incr boxes
-    set index [lsearch -exact $layers $name]
-    set near {}
-    foreach i [list [expr {$index - 1}] $index [expr {$index + 1}]] {
-      if {$index >= 0 && $i >= 0 && $i < [llength $layers]} {
-        lappend near [lindex $layers $i]
-      }
-    }
-    if {$index < 0} {
-      # A cut layer's marker: the routing layers on either side of it
-      set below [lsearch -exact $layers [[[[[ord::get_db] getTech] findLayer $name] getLowerLayer] getName]]
-      set near [lrange $layers $below [expr {$below + 1}]]
-    }
-    for {set gx [expr {int($x0 * $dbu) / $gcell - 1}]} {$gx <= int($x1 * $dbu) / $gcell + 1} {incr gx} {
-      for {set gy [expr {int($y0 * $dbu) / $gcell - 1}]} {$gy <= int($y1 * $dbu) / $gcell + 1} {incr gy} {
-        foreach layer $near {
-          dict set keys "$layer $gx $gy" 1
-        }
-      }
-    }
-  }
-  if {$count > 0 && $boxes != $count} {
-    error "eco_incr: $file has $count markers but $boxes boxes could be read"
-  }
-  if {$boxes == 0} {
-    return $found
-  }
-  foreach guide_file $guide_files {
-    if {![file exists $guide_file]} {
-      continue
-    }
-    set guides [open $guide_file]
-    set name ""
-    while {[gets $guides line] >= 0} {
-      set fields [split [string trim $line]]
-      if {[llength $fields] == 1 && $fields ni {( )}} {
-        set name [lindex $fields 0]
-        if {[string match clk_* $name] || [dict exists $found $name]} {
-          set name ""
-        }
-      } elseif {[llength $fields] == 5} {
-        if {$name eq ""} {
-          continue
-        }
-        lassign $fields x0 y0 x1 y1 layer
-        for {set gx [expr {$x0 / $gcell}]} {$gx <= ($x1 - 1) / $gcell} {incr gx} {
-          for {set gy [expr {$y0 / $gcell}]} {$gy <= ($y1 - 1) / $gcell} {incr gy} {
-            if {[dict exists $keys "$layer $gx $gy"]} {
-              dict set found $name 1
-              set name ""
-              break
-            }
-          }
-          if {$name eq ""} {
-            break
-          }
-        }
-      } elseif {$fields ni {( )} && [string trim $line] ne ""} {
-        error "eco_incr: unparsed line '$line' in $guide_file"
-      }
-    }
-    close $guides
-  }
-  return $found
 }
 
 # Extraction of the routed database as the sign-off reads it, into
@@ -621,116 +509,79 @@ for {set round [expr {$resume + 1}]} {$round <= $max_rounds && !$clean} {incr ro
   puts "ECO round $round: $removal removal delay cells"
   puts "ECO round $round, second legalization: [legalize $places_before]"
 
-  # Nets whose pins changed, or whose cells moved or changed, lose their
-  # wires; the incremental global route gives them new guides
+  # The round's detailed route routes the whole chip again: every net
+  # loses its wires and keeps its guides, those that the detailed route
+  # followed (route.odb's nets still carry them) or, for the nets that the
+  # repair made or changed, the incremental global route's. Up to e19c5ff
+  # only the changed nets and those in or next to the last route's markers
+  # lost their wires, and the router routed them around the rest: r25's
+  # rounds came down to 451 and 543 markers in 10 passes, where the first
+  # detailed route, on the same guides, ends with 2 (flow/route.tcl), and
+  # the nets and layers of those markers changed between runs of the same
+  # sources.
   set nets_after [connectivity]
   set places_after [places]
-  set changed {}
+  set changed 0
   dict for {name place} $places_after {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-      dict set changed $name 1
+      incr changed
     }
   }
-  # Nets in a short or spacing marker that the last route left go too.
-  # The incremental global router gives guides only to the nets that it
-  # saw change in the database, so a marker net whose pins and cells
-  # stayed put takes the guides that it was last routed on: those of the
-  # detailed route (route_guides.txt), or of the last ECO round that
-  # routed it (eco_guides_N.txt). r16's second round stopped with 639
-  # nets unwired and 420 guided before these were given; its third, with
-  # a net that round 1 had made and round 2 had left wired, which only
-  # the round's own record holds. A marker net with no guides on record
-  # loses its wires as well and is guided over its pins' gcells
-  # (restore_guides). r24's third round let 32 such nets keep their
-  # wires, nets that a repair of an earlier round had made and that no
-  # record held; one of them, a 1.6 mm repeater net over a VSS strap on
-  # Metal4, stood in 36 of the round's 102 markers.
-  set redo_nets [marker_nets $drc_report]
-  set guide_files [list $route_guides]
-  for {set earlier 1} {$earlier < $round} {incr earlier} {
-    lappend guide_files $out/eco_guides_$earlier.txt
-  }
-  set neighbours [marker_neighbours $drc_report $guide_files]
-  puts "ECO round $round: [dict size $neighbours] nets pass within a gcell of the last route's markers"
-  set redo_nets [dict merge $redo_nets $neighbours]
-  set known_guides [read_guide_files $guide_files $redo_nets]
-  puts "ECO round $round: [dict size $redo_nets] nets in the last route's markers, [dict size $known_guides] with guides on record"
-
   set touched 0
+  set redrawn 0
   set unwired {}
-  set unrecorded_markers 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-    if {!$redo} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set redo 1
-          break
-        }
-      }
-    }
-    if {!$redo && [dict exists $redo_nets $name]} {
-      set redo 1
-      if {![dict exists $known_guides $name]} {
-        incr unrecorded_markers
-      }
-    }
-    if {$redo} {
-      odb::dbWire_destroy [$net getWire]
-      dict set unwired $name $net
-      incr touched
-    }
-  }
-  puts "ECO round $round: [dict size $changed] cells new, moved or changed; $touched nets to route again, $unrecorded_markers of them marker nets with no guides on record"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
-  puts "ECO round $round: [restore_guides $known_guides $unwired] nets without guides given those on record"
-  # The detailed router routes every net that has guides, and the global
-  # route leaves guides on every net, wired or not: r11i's ECO route read
-  # 1,087,919 guides for 103,764 nets, laid the whole chip's tracks again
-  # (56,053 violations after its first pass, 1 h 44 min) and so changed
-  # the wires of nets that its repair had judged on their old extraction.
-  # Nets that keep their wires here lose their guides; the router then
-  # routes only the nets that lost their wires above, around the others.
-  set guided {}
-  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
+    set name [$net getName]
+    set other_pins [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    incr redrawn $other_pins
+    # A net that had no wires and kept its pins (a pin that drives
+    # nothing, such as the line buffer's unused read port) stays unrouted
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    } elseif {[llength [$net getGuides]]} {
-      dict set guided [$net getName] $net
+      odb::dbWire_destroy [$net getWire]
+    } elseif {!$other_pins} {
+      continue
+    }
+    dict set unwired $name $net
+    incr touched
+  }
+  puts "ECO round $round: $changed cells new, moved or changed, $redrawn nets new or with other pins; $touched nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+  # A net that has no guides after the incremental global route takes
+  # those that the detailed route followed (route_guides.txt), or of the
+  # last round that routed it (eco_guides_N.txt)
+  set guide_files [list $route_guides]
+  for {set earlier 1} {$earlier < $round} {incr earlier} {
+    lappend guide_files $out/eco_guides_$earlier.txt
+  }
+  set unguided {}
+  dict for {name net} $unwired {
+    if {![llength [$net getGuides]]} {
+      dict set unguided $name $net
     }
   }
-  # This round's guides, for a later round that routes one of its nets
-  # again: every net that the router is to route, the nets that the
-  # repair made in this round among them (up to r24's third round only
-  # the nets that lost their wires were written)
+  set known_guides [read_guide_files $guide_files $unguided]
+  puts "ECO round $round: [dict size $unguided] nets without guides after the global route, [dict size $known_guides] of them with guides on record"
+  puts "ECO round $round: [restore_guides $known_guides $unguided] nets given guides on record or over their pins"
+  set guided {}
+  dict for {name net} $unwired {
+    if {[llength [$net getGuides]]} {
+      dict set guided $name $net
+    }
+  }
+  # This round's guides, for a later round
   write_guide_file $out/eco_guides_$round.txt $guided
   set guided [dict size $guided]
-  puts "ECO round $round: $guided nets with guides to route, $kept nets keep their wires without guides"
+  puts "ECO round $round: $guided nets with guides to route"
   if {$guided < $touched} {
     error "eco_incr: $touched nets lost their wires, but only $guided have guides"
   }
   write_db $out/eco_placed_$round.odb
 
-  # At most ECO_DR_ITERS passes in a round. With only the changed nets routable, r11k's
-  # route fell from 65,627 violations to 1,124 in 11 passes, its passes
-  # 9 to 11 taking 8, 16 and 20 minutes, nearly all of them in the
-  # channel between banks 3, 4 and 5 against nets that it could not move,
-  # and the rounds were held to 8 passes. Since the rounds route only the
-  # nets that lost their wires, the late passes are short: r16's second
-  # round (756 nets) took 1 min 35 s to 2 min 54 s for each of its passes
-  # 4 to 8 and still took 10 to 15% of the violations off each time (616,
-  # 467, 392, 340, 304) when it stopped. The next round takes the nets in
-  # this route's markers as well, so that those nets get guides and can
-  # move.
+  # At most ECO_DR_ITERS passes, as many as the first detailed route
+  # (flow/route.tcl)
   set drc_report $reports/eco_drc_$round.rpt
   detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1 -droute_end_iter $dr_iters
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
