@@ -570,10 +570,18 @@ answers it.
        of one of them would read as open and not fail.
      - minor
      - Each row keyed on the item that fails, with the figure of the run
-       signed off.
-     - from commit 66a71b1 each row names one item (``rules/Short/Metal5``,
-       ``rule/M2.b``, ``slew/func/slow_1p08V_125C`` and so on), with r23's
-       figure; r23's sign-off read them: every failing item stood on its own row; the row for ``rule/M4.b``, written from router markers before any DRC had run, had nothing under it and came out as a failing item (verdict FAIL), and commit 4635a15 removed it; the sign-off again at commit a4e0a25 on r23's files read SIGNOFF OPEN, every failing item on its own row and no row without a failing item; from r25 the rows for routing rules, DRC rules of the metal layers and capacitance take every item of their kind, since those items change between runs (FP-13) (closed)
+       signed off; no row takes an item by a pattern wider than what
+       fails.
+     - from commit 66a71b1 each row names one item, with r23's figure.
+       From r25 until commit 313d100 the rows ``rules/*`` (routing),
+       ``rule/*M*`` (DRC) and ``capacitance/*`` took every item of their
+       kind, the density, seal-ring, filler, slot, width, area,
+       enclosure, MIM and contact rules among them; a GDS without its
+       metal fill read those items as open (``runs/r26.rst``, fill
+       test). Commit 313d100 keyed the rows on r25's items again, and the
+       same test then failed on every density item. The rows of r26
+       (commit 761af41) each name one item, and none is a routing, DRC
+       or LVS item (closed)
    * - FP-12
      - The ECO wrote to its guide record only the nets that lost their
        wires, never the nets that its repair made, and let a marker net
@@ -582,33 +590,32 @@ answers it.
        nets, one of them in 36 of 102 markers, shorted to the supply
        straps on Metal4).
      - serious
-     - Each round records the guides of every net it routes; a marker
-       net with no record loses its wires and is guided over its pins'
-       gcells on Metal1 to Metal5.
-     - commit 2d40c10; r24's fourth round (``runs/r24.rst``), on a
-       database whose earlier nets still had no record: 97 markers, none
-       with a supply net, 72 of them on three long nets whose box crosses
-       banks' obstructions. r25 ran both rounds with the record from
-       the first: no marker net lacked guides, and round 2 still ended
-       with 543 router markers (86 short and 5 spacing markers by the
-       routing check). Guides that avoid the banks are not yet tried
-       (open)
+     - Each round records the guides of every net it routes, and routes
+       the whole chip again on its guides (FP-13).
+     - commit 2d40c10 recorded every routed net's guides; r25's rounds
+       still ended with 451 and 543 router markers. Since commit 9e03028
+       a round routes every net again, so no net keeps wires from an
+       earlier route: r26's round ended with 0 router markers (closed)
    * - FP-13
      - The items that the ECO's routes leave change between runs of the
        same sources, so rows of ``signoff/pending`` written item by item
        from one run fail another. A ``make signoff`` at commit d2efe83 on
        two other machines failed on Metal3 shorts and on DRC M4.b and
        M4.e inside bank 5's outline, which r23 had not; r25, the same
-       sources here, had none of those DRC markers, and eleven rows written
-       for r23 and for that run had nothing under them.
+       sources here, had none of those DRC markers, and eleven rows
+       written for r23 and for that run had nothing under them.
      - serious
-     - The rows for routing rules, DRC rules of the metal layers and
-       capacitance take every item of their kind (``rules/*``,
-       ``rule/*M*``, ``capacitance/*``) and give each run's figures. The
-       detailed route before the ECO repeats exactly (r25's passes equal
-       r19's); why the ECO does not has not been found.
-     - r25's second sign-off (``runs/r25.rst``): SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one. The cause of
-       the variation (open)
+     - The ECO routes the whole chip again on its guides, as the first
+       detailed route does, and stops when no violation is left or after
+       20 passes, so that it leaves no marker to move.
+     - the ECO of e19c5ff, run again here on r25's routed database,
+       repeated r25's round 1 byte for byte (guide record, placed
+       database, marker report); what differed on the other machines was
+       not found. r26 (``runs/r26.rst``), the ECO of commit 9e03028 on
+       r25's routed database: 0 router markers after 20 passes; its
+       sign-off's routing, drc and lvs checks pass (SIGNOFF OPEN, 28
+       passed; open antenna, electrical). Whether a run on another
+       machine repeats r26 has not been tried (open)
 
 Reset tests
 -----------

@@ -387,17 +387,17 @@ Status
 
 The README states whether the block is signed off and gives the figures
 of the latest runs. r20 (release 1.0) went through the sign-off (verdict OPEN) with the
-enable held at 1 in ``shift``. r25 (``runs/r25.rst``, not signed off) is the
-latest layout with a whole sign-off (SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one), and the first built
-from a clean clone in one go. It meets setup and hold in both modes at
-every corner (``func`` at slow +0.334 ns, hold +0.078 ns at fast), with
-``scan_en`` timed in ``shift`` (worst setup of that mode +3.380 ns at
-slow, from ``rst_n``). It misses
-the slew limit on 81 pins and the capacitance limit on 4 at slow, and
-the antenna ratio on 37 nets; its routing, LVS and DRC fail on shorts
-and spacing markers that the ECO's routes left (86 short markers and
-70 traced shorts, 46 LVS shorts with VDD joined to a signal net among
-them, and 6 DRC spacing markers). The hand-off views above are still
+enable held at 1 in ``shift``. r26 (``runs/r26.rst``, not signed off) is the
+latest layout with a whole sign-off (SIGNOFF OPEN, 28 passed; open antenna, electrical): r25's
+routed database, the first built from a clean clone in one go, taken
+through the ECO that routes the whole chip again. It meets setup and
+hold in both modes at every corner (``func`` at slow +0.430 ns, hold
++0.077 ns at fast), with ``scan_en`` timed in ``shift`` (worst setup of
+that mode +3.220 ns at slow). Its route left no marker, and the
+routing, DRC and LVS checks pass. It misses the slew limit on 63 pins at
+slow, the capacitance limit on 5 pins at slow and 1 at typical (bank
+3's read output ``A_DOUT[6]``, 75.98 fF against the macro's 64 fF), and
+the antenna ratio on 60 nets. The hand-off views above are still
 r23's. The
 SRAM timing is taken from the macros' Liberty models and their layout is
 an abstract until the GDS is merged, so every SRAM figure is an

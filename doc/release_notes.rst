@@ -79,9 +79,19 @@ Since 1.0
 ---------
 
 Changes on main after the release, not yet in a release. The layout
-r25 (``runs/r25.rst``), the whole chain from a clean clone, carries
-them to a sign-off, which read SIGNOFF OPEN (25 passed; open routing, antenna, drc, lvs, electrical), every failing item under a row and no row without one; it is not signed off.
+r26 (``runs/r26.rst``), r25's routed database taken through the ECO
+that routes the whole chip again, carries them to a sign-off, which
+read SIGNOFF OPEN (28 passed; open antenna, electrical), with routing,
+DRC and LVS passing; it is not signed off.
 
+- The ECO's round routes the whole chip again on its guides (the
+  detailed route's, and the incremental global route's for the nets
+  that its repair made or changed), in up to 20 passes, one round by
+  default. On r25's routed database it ended with no router marker,
+  where the rounds that routed only the changed nets around the others'
+  wires left 451 and 543; the old stage is kept outside the flow
+  (``flow/retired/eco_incr_e19c5ff.tcl``, which runs at commit e19c5ff).
+  r26 has 60 antenna nets (r25: 37).
 - The ``shift`` mode leaves ``scan_en`` free (only ``test_mode`` is held
   by case analysis), so the enable is timed to every scan flop at 40 ns
   and the functional inputs are timed at 40 ns as well. On r23 every
@@ -90,16 +100,21 @@ them to a sign-off, which read SIGNOFF OPEN (25 passed; open routing, antenna, d
 - In ``shift``, where ``rst_n`` resets every flop directly, the
   crossings check lists it under an entry of its own (scheme other);
   the tester holds ``rst_n`` high through shift and capture.
-- The rows of ``signoff/pending`` name failing items, so a new failing
-  item of another check fails the sign-off. The items that the ECO's
-  routes leave change between runs of the same sources, so the rows for
-  routing rules, DRC rules of the metal layers and capacitance take
-  every item of their kind. They give r25's figures, with those of r23
-  and of a ``make signoff`` at commit d2efe83 on other machines.
+- The rows of ``signoff/pending`` each name one failing item with its
+  figure (antenna, and slew and capacitance by mode and corner, on
+  r26), so a failing item of any other check, or any DRC, routing or
+  LVS item, fails the sign-off. A sign-off of a layout built on another
+  machine can differ from r26's items: the ECO up to e19c5ff left
+  different markers in each run (r23: 221 router rule markers, DRC M2.b 7, M5.b 7
+  and TM1.b 2; r25: 91 markers, M2.b 4 and M4.b 2; a ``make signoff``
+  at d2efe83 on two other machines: Metal3 shorts on other nets, M4.b 3
+  and M4.e 1 inside bank 5), and r26's ECO has not been run on another
+  machine. Such a run reads FAIL on what it finds without a row; that
+  is a listed miss, not a pass.
 - The ``azimuth`` run of the bench ends with eight pixels one unit inside
   the start edge of a fan, in the first row of their blocks, and the
   sign-off's fault check plants the fault that only this step catches.
-- The hand-off views are written from r23 (not yet from r25): the
+- The hand-off views are written from r23 (not yet from r26): the
   ``shift`` models carry the setup and hold arcs of ``scan_en`` (107
   arcs, against 99 in 1.0).
 - The ECO gives a net that lost its wires, and got no guides from the

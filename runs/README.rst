@@ -389,6 +389,15 @@ Area is the standard-cell area.
      - 0
      - 86 short, 5 spacing markers, 70 shorts (routing check); 46 LVS shorts (VDD to a signal net among them); DRC M2.b 4, M4.b 2; 37 antenna nets; slew 81, capacitance 4 at slow; 9.22 m
      - 1.927
+   * - r26: the ECO that routes the whole chip again, on r25's routed database
+     - 9e03028 (ECO), 761af41 (sign-off)
+     - sign-off: SIGNOFF OPEN (28 passed; open antenna, electrical), every failing item under a row of its own; ECO one round, 20 passes to 0 violations, +0.429 ns in the flow, 60 antenna nets
+     - +0.430 (sign-off, func slow); +3.220 shift slow
+     - 0
+     - +0.077 (sign-off, fast, both modes)
+     - 0
+     - 0 router markers; routing check PASS; DRC and LVS PASS; 60 antenna nets; slew 63, capacitance 5 at slow and 1 at typical
+     - 1.925
    * - r24: ECO rounds 3 and 4 on a copy of r23's round 2 (trial, ECO_ROUNDS 3 and 4, 16 passes)
      - ce45b31 (round 3), 2d40c10 (round 4)
      - routing, antenna, electrical and slack checks only, after each round (no sign-off)
@@ -549,6 +558,7 @@ Records:
 - r23: the global route with r19's adjustments again, the ECO, and the first sign-off that times scan_en in shift
 - r24: two more ECO rounds on r23, and guides for the nets that a round's repair makes
 - r25: the whole chain from a clean clone in one session, and rows of the pending list that hold across runs
+- r26: the ECO routes the whole chip again, and the pending rows keyed on its own items
 
 place-5 is ``make place`` at commit f6f8b7f: 74,642 cells from
 synthesis, core box 3,084.48 um at 54.4% starting utilization, four scan

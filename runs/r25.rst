@@ -196,6 +196,15 @@ sign-off. A run of the electrical check alone with a probe row showed
 that ``*`` in a row's item also stands for ``/``, and that brackets are
 taken literally.
 
+Correction: the sentence on DRC rules above does not hold. ``rule/*M*``
+takes every DRC item whose rule name holds a capital M: the density,
+seal-ring, filler, slot, width, area and enclosure rules of the metals,
+TM2.bR, MIM and Cnt.c.SRAM among them, which no run breaks; and
+``rules/*`` takes every router rule on every layer. The fill test in
+``runs/r26.rst`` showed it: under these rows a GDS without fill read
+its metal density and coverage items as open. Commit 313d100 keyed the
+rows on r25's own items again.
+
 The whole sign-off again on the same files, from the same checkout
 with these rows, 19:58 to 21:09 UTC::
 

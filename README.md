@@ -11,45 +11,48 @@ chip is built flat as `psc_chip` on IHP SG13G2 at 90 MHz, with ten SRAM
 macros and 64 pads in an LQFP-64, and an L-shaped core whose north-east
 quarter is kept free.
 
-![layout of r25](runs/r25.png)
+![layout of r26](runs/r26.png)
 
-The picture is r25's final layout, drawn by `flow/image.py` from the DEF
-that its second ECO round wrote: frame banks along the south edge and
-above the bottom channel, banks 5 and 6 in the north-west arm with the
-channel between them, line buffer and sine table on the west edge, the
-logic (blue to red by density) in the channels, the empty north-east
-quarter, and the pad ring.
+The picture is r26's final layout, drawn by `flow/image.py` from the DEF
+that its ECO wrote: frame banks along the south edge and above the
+bottom channel, banks 5 and 6 in the north-west arm with the channel
+between them, line buffer and sine table on the west edge, the logic
+(blue to red by density) in the channels, the empty north-east quarter,
+and the pad ring.
 
 ## Targets and results
 
-The design is not signed off. The figures are from r25
-(`runs/r25.rst`): the flow of main built in one go from an empty build
-folder, in a clone at commit d2efe83 (the flow files are the same at
-the head of main), and its sign-off from a checkout of main with the
-lock compared, `signoff run signoff/psc_chip.toml -D flow=CLONE/build/flow --record -j 14`.
+The design is not signed off. The figures are from r26
+(`runs/r26.rst`): r25's routed database (the flow of main built in one
+go from an empty build folder, in a clone at commit d2efe83;
+`runs/r25.rst`) taken through the ECO of commit 9e03028, which routes
+the whole chip again, then the GDS and picture; the flow files of every
+earlier stage are the same at the head of main. Its sign-off ran from a
+checkout of main at commit 761af41 with the lock compared,
+`signoff run signoff/psc_chip.toml -D flow=FOLDER --record -j 14`.
 The wedge time comes from the bench alone and is of the head of main.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.334 ns, TNS 0; typical +2.135, fast +2.082 ns | r25, sign-off |
-| Hold, every mode and corner | 0 ns | met: worst +0.078 ns at fast in both modes; +0.317 ns (func) and +0.249 ns (shift) at slow; removal and recovery met | r25, sign-off |
-| Shift mode, 25 MHz | setup met | met: +3.380 ns at slow (from `rst_n`), typical +5.333, fast +6.216 ns, with `scan_en` free | r25, sign-off |
-| Scan enable, shift mode | timed from the pin to every scan flop at 40 ns, setup and hold, at every corner | timed: `shift` holds only `test_mode` by case analysis, and the sign-off's slack items pass at every corner on r25; the enable's own worst slack, read on r23's views, is +3.558 ns of setup at slow and +0.274 ns of hold at fast | r25, sign-off; r23, `scripts/scan_en_slack.tcl` on its views |
-| Slew and capacitance | no miss | slew on 81, 45 and 28 pins at slow, typical and fast in each mode (worst `wire14502/A` 4.797 ns against 2.507 ns), capacitance on 4 pins at slow (worst `fanout26922/X` 645.1 fF against 600 fF) and none at typical or fast; fanout met | r25, sign-off |
-| Antennas | none | 37 nets (worst `u_core.bank_rd_data[159]` on Metal5, ratio 269.1 against 200) | r25, sign-off |
-| Wedge time, worst fan | at most 3,690 core cycles | 3,077 (fans of 240 to 255 counts, polled; N_MIN 1,713 samples) | bench run test=workload at commit ab8ebff; the same in r25's sign-off |
-| Planned size | 64,000 cells, 96,000 at most | size check PASS (74,254 cells from synthesis, 105,500 placed with fill) | r25, sign-off |
-| Utilization of the core left by notch, macros, halos | 53% at the start | 70.0% routed | r25, `make check-layout` |
-| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.079 to 3.476 ns at slow, spread 0.364 ns; 1.265 to 1.461 ns at fast, spread 0.181 ns | r25, `make clock-report` |
-| Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow | banks 0 to 3 1.116 to 1.205 ns; bank 4 1.215, bank 7 1.210 ns; bank 5 0.672, bank 6 0.818, line buffer 1.352, sine table 1.792 ns; clocks check PASS | r25, `make clock-report` and sign-off |
-| Routing | no marker, no overflow | overflow 0; 86 short markers (Metal2 15, Metal3 2, Metal4 3, Metal5 66), 5 spacing markers (Metal2 3, Metal4 2) and 70 shorts in the trace, one of them VDD to a signal net; 2 of 13 items pass; left by the ECO (543 router markers after round 2) | r25, sign-off |
-| Static IR drop | 3% per rail | 10.4 mV (0.86%) worst; ir and power checks PASS (105.5 mW at typical on the workload, by the power check) | r25, sign-off |
-| DRC, LVS | clean | LVS 25 of 26 items: 46 shorts, one of them joining VDD and a signal net, from the routing shorts; DRC: 6 markers (4 M2.b, 2 M4.b) at the routing spacing markers | r25, sign-off |
-| Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +0.869 ns, longest return bank 5 8,817 um at +4.112 ns | r25, `make check-layout` |
-| TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; TopMetal2 spacing; 4 chains of 3,202, 3,202, 3,202 and 3,200 flushed) | r25, `make check-layout` |
-| Hand-off views | written, read back, models against flat timing | r23's, written at commit a4e0a25: 13 files with a manifest; each read back; 93 arcs per `func` model and 107 per `shift` model, each within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs; not yet written from r25 | r23, `make views check-views check-views-bad` |
-| Four-state reset simulation | no control output unknown | PASS | r25, `make check-reset`; CI |
-| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage (lines 99.8%, branches 99.5%), mutants (96.7%, control 90%), gate-level simulation on both netlists, equivalence, crossings, rtl and the planted fault PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst`; `test=azimuth` ends with eight pixels one unit inside a fan's start edge and fails with `row_ep[0]` of `raster_lane` set to -1, which every other run passes | r25, sign-off |
+| Core clock, slow corner, func | 11.111 ns, setup 0.33 ns, 5% OCV | setup +0.430 ns, TNS 0; typical +2.109, fast +2.063 ns | r26, sign-off |
+| Hold, every mode and corner | 0 ns | met: worst +0.077 ns at fast in both modes; +0.314 ns (func) and +0.138 ns (shift) at slow; removal and recovery met | r26, sign-off |
+| Shift mode, 25 MHz | setup met | met: +3.220 ns at slow (to the `irq` port), typical +5.346, fast +6.224 ns, with `scan_en` free | r26, sign-off |
+| Scan enable, shift mode | timed from the pin to every scan flop at 40 ns, setup and hold, at every corner | timed: `shift` holds only `test_mode` by case analysis, and the sign-off's slack items pass at every corner on r26; the enable's own worst slack, read on r23's views, is +3.558 ns of setup at slow and +0.274 ns of hold at fast | r26, sign-off; r23, `scripts/scan_en_slack.tcl` on its views |
+| Slew and capacitance | no miss | slew on 63, 28 and 13 pins at slow, typical and fast in each mode (worst 4.149 ns against 2.507 ns, at the `a22oi` before `u_core.u_xbar.ret_data[32]`), capacitance on 5 pins at slow and 1 at typical (worst `u_core.u_bank[3].u_sram/A_DOUT[6]` 75.98 fF against the macro's 64 fF) and none at fast; fanout met | r26, sign-off |
+| Antennas | none | 60 nets (worst `net30953` at `fanout30953/A` on Metal4, ratio 707.6 against 200) | r26, sign-off |
+| Wedge time, worst fan | at most 3,690 core cycles | 3,077 (fans of 240 to 255 counts, polled; N_MIN 1,713 samples) | bench run test=workload at commit ab8ebff; the same in r26's sign-off |
+| Planned size | 64,000 cells, 96,000 at most | size check PASS (68,157 cells by the check, buffers and ties aside; 74,254 from synthesis, 105,415 placed with fill) | r26, sign-off |
+| Utilization of the core left by notch, macros, halos | 53% at the start | 70.0% routed | r26, `make check-layout` |
+| Clock tree, registers | at most 4.0 ns at slow; 1st to 99th percentile within 0.25 ns at slow and fast | 3.081 to 3.457 ns at slow (1st to 99th percentile), spread 0.376 ns; 1.261 to 1.448 ns at fast, spread 0.187 ns | r26, `make clock-report` |
+| Clock tree, SRAMs | 1.0 to 1.2 ns ahead of their registers at slow | banks 0 to 2, 4 and 7 1.101 to 1.197 ns; bank 3 1.205 ns; bank 5 0.672, bank 6 0.820, line buffer 1.394, sine table 1.791 ns; clocks check PASS | r26, `make clock-report` and sign-off |
+| Routing | no marker, no overflow | overflow 0; 0 router markers after the ECO's route; routing check PASS (4 of 4 items: no rule marker, no short in the trace, no open, every wire inside the die) | r26, sign-off |
+| Static IR drop | 3% per rail | 10.4 mV (0.86%) worst on VDD, 8.9 mV (0.74%) on VSS; ir and power checks PASS (105.5 mW at typical on the workload, by the power check) | r26, sign-off |
+| DRC, LVS | clean | DRC PASS (591 rules of the main deck and the density deck, no marker); LVS PASS (26 of 26 items: no short, no open, 207,137 instances and 103,658 nets compared) | r26, sign-off |
+| Per-bank table | positive slack on every bank | every path positive; worst read bank 3 +1.194 ns, longest return bank 6 10,041 um at +4.293 ns | r26, `make check-layout` |
+| TopMetal2 spacing, pad list and pin map, scan flush | clean | PASS (64 of 64 pins at their pad, side, slot and bond pad; TopMetal2 spacing; 4 chains flushed) | r26, `make check-layout` |
+| Hand-off views | written, read back, models against flat timing | r23's, written at commit a4e0a25: 13 files with a manifest; each read back; 93 arcs per `func` model and 107 per `shift` model, each within 0.005 ns of flat timing at slow and fast; the check fails on its two bad inputs; not yet written from r26 | r23, `make views check-views check-views-bad` |
+| Four-state reset simulation | no control output unknown | PASS | r26, `make check-reset`; CI |
+| Function checks | bench, coverage 90%, mutants at least 85% | bench 13 of 13, coverage (lines 99.8%, branches 99.5%), mutants (96.7%, control 90%), gate-level simulation on both netlists, equivalence, crossings, rtl and the planted fault PASS under the sign-off; mutant survivors 19, 106, 108 in `runs/mutants.rst`; `test=azimuth` ends with eight pixels one unit inside a fan's start edge and fails with `row_ep[0]` of `raster_lane` set to -1, which every other run passes | r26, sign-off |
 | Die area | at most 15,454,334 um2 | 15,454,333 um2 (3,931.2 um square) | floorplan of every run since place-3 |
 
 ## Status
@@ -59,68 +62,64 @@ RTL is frozen at commit 662fb1c. Release 1.0 is commit 93004d0 (tag
 with the rows of `signoff/pending` keyed on whole checks
 (`runs/r20.rst`).
 
-The latest sign-off is r25's second, on the rows of `signoff/pending`
-as they stand, from a checkout of main at commit 2c12a6d with those rows
-(19:58 to 21:09 UTC on 2027-01-01, 1 h 11 min):
+The latest sign-off is r26's, from a checkout of main at commit 761af41
+with the rows of `signoff/pending` written for it (01:11:53 to 02:05:49 UTC on 2027-01-02):
 
-    SIGNOFF OPEN psc_chip (not signed off): 25 passed; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN psc_chip (not signed off): 28 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, record
 
-Its first sign-off, with the rows written for r23 and for the run at
-d2efe83 elsewhere, read FAIL: eleven of those rows had nothing under
-them, since the items that the ECO's routes leave differ between runs
-(see below). Setup and hold pass in both modes at every corner (worst
-slack of each, from the sign-off's timing of one mode and corner a
-session; TNS 0 everywhere):
+Every row of `signoff/pending` names one item (antenna, and slew and
+capacitance by mode and corner) with r26's figure; none takes a
+routing, DRC or LVS item. Setup and hold pass in both modes at every
+corner (worst slack of each, from the sign-off's timing of one mode and
+corner a session; TNS 0 everywhere):
 
 | Mode, corner | Setup WNS (ns) | Hold WNS (ns) |
 |---|---|---|
-| func, slow | +0.334 | +0.317 |
-| func, typical | +2.135 | +0.154 |
-| func, fast | +2.082 | +0.078 |
-| shift, slow | +3.380 | +0.249 |
-| shift, typical | +5.333 | +0.154 |
-| shift, fast | +6.216 | +0.078 |
+| func, slow | +0.430 | +0.314 |
+| func, typical | +2.109 | +0.150 |
+| func, fast | +2.063 | +0.077 |
+| shift, slow | +3.220 | +0.138 |
+| shift, typical | +5.346 | +0.138 |
+| shift, fast | +6.224 | +0.077 |
 
 Stage times of r25 (15 cores, pinned thread counts): synthesis to
 global placement and scan 100 s, placement 563 s, clock tree 1,306 s,
-global route 1,356 s, detailed route 2,993 s, ECO (two rounds) 4,262 s,
-GDS and picture 139 s, 3 h in all; the sign-off took 1 h 1 min.
+global route 1,356 s, detailed route 2,993 s; r26's ECO (one round, the
+whole chip routed again) 4,347 s while it shared the machine with
+other runs, GDS and picture 132 s; the sign-off took 54 min.
 
 What is open:
 
-- Routing: the ECO's second round left 543 router markers; the routing
-  check reads 86 short markers, 5 spacing markers and 70 shorts in its
-  trace of wires and vias. LVS (46 shorts, one joining VDD and a signal
-  net) and DRC (4 M2.b, 2 M4.b) fail at the same places. r24
-  (`runs/r24.rst`, a trial of two more rounds on r23's build, no
-  sign-off) took the traced shorts from 117 to 17; further rounds are
-  not in the flow.
-- The ECO's leftovers change between runs of the same sources. The
-  detailed route repeats exactly (r25's passes equal r19's), but a
-  `make signoff` at d2efe83 on two other machines had Metal3 shorts on
-  other nets and M4.b and M4.e markers inside bank 5's outline, which r25
-  does not have, and r25 has none of r23's TopMetal1, Via4 and M5.b
-  markers. So the rows of `signoff/pending` for routing rules, DRC and
-  capacitance take every item of their kind (`rules/*`, `rule/*M*`,
-  `capacitance/*`), with the figures of each run in their reasons. The
-  cause has not been found.
-- Antennas: 37 nets after the ECO's second round (16 after its first).
-- Slew and capacitance: 81 slew misses at slow (45 at typical, 28 at
-  fast) and 4 capacitance misses at slow, the same pins in both modes.
-  On r23 most slew misses were nets that the global route lays 3 to 5.4
-  mm round the west street for a 1.4 mm span, after the stage's only
-  slew and capacitance repair. The west street and the channels are
-  full on every layer in the global router's gcell grid. Repeaters
-  along the nets' own routes (r21, a trial step off in the flow) and
-  holding back less of Metal2 and Metal3 (0.3 and 0.2, r21e and r22)
-  each cut the detours at global route, but the first laid new
-  bank-crossing nets round the street again and the second left the
-  detailed route with ten times the violations, so neither is in the
-  flow (FP-5, FP-6). r25's slew pins have not been sorted by cause.
-- The registers' clock spread at slow (0.364 ns against 0.25 ns), and
-  the SRAM advance of banks 3, 4 and 7 (1.205, 1.215 and 1.210 ns),
-  banks 5 and 6, the line buffer and the sine table.
-- The hand-off views are r23's; they have not been written from r25.
+- Antennas: 60 nets. The ECO puts diodes on the nets over the ratio on
+  the detailed route's wires and then routes every net again, so the
+  new wires break the ratio on other nets (r25's incremental rounds
+  left 37).
+- Slew and capacitance: 63 slew misses at slow (28 at typical, 13 at
+  fast), and 5 capacitance misses at slow and 1 at typical, the same
+  pins in both modes; bank 3's read output `A_DOUT[6]` drives 75.98 fF
+  against its 64 fF limit. On r23 most slew misses were nets that the
+  global route lays 3 to 5.4 mm round the west street for a 1.4 mm
+  span, after the stage's only slew and capacitance repair. The west
+  street and the channels are full on every layer in the global
+  router's gcell grid. Repeaters along the nets' own routes (r21, a
+  trial step off in the flow) and holding back less of Metal2 and
+  Metal3 (0.3 and 0.2, r21e and r22) each cut the detours at global
+  route, but the first laid new bank-crossing nets round the street
+  again and the second left the detailed route with ten times the
+  violations, so neither is in the flow (FP-5, FP-6). r26's slew pins
+  have not been sorted by cause.
+- Runs on other machines: the ECO of e19c5ff repeated r25's first round
+  exactly on this machine, but a `make signoff` at d2efe83 on two other machines
+  left other markers (Metal3 shorts on other nets, M4.b and M4.e inside
+  bank 5). Whether r26's ECO repeats on another machine has not been
+  tried. Its route ends with no violation, so there is no marker to
+  move, but a sign-off of a layout built elsewhere can differ from
+  r26's figures, and one that fails an item without a row reads FAIL
+  (FP-13).
+- The registers' clock spread at slow (0.376 ns against 0.25 ns), and
+  the SRAM advance of bank 3 (1.205 ns), banks 5 and 6, the line buffer
+  and the sine table.
+- The hand-off views are r23's; they have not been written from r26.
 - The release run of the sign-off (`--release`) has not run to its end;
   with open items it fails by rule.
 - Mutant survivors 19, 106 and 108 (`runs/mutants.rst`), which no port
@@ -140,18 +139,23 @@ Closed:
   exceptions, clocks and crossings checks
 - `scan_en` timed to every scan flop in `shift` at every corner (FP-9)
 - floorplan, pad ring, macro placement, power grid and IR drop, scan with
-  lockup latches; the pad list checked against r25's layout (and seen to
+  lockup latches; the pad list checked against r26's layout (and seen to
   fail on a list with two pins exchanged)
-- setup and hold in both modes at every corner, on r25
-- per-bank table on r25, every slack positive
-- one `make signoff` chain from a clean clone (r25)
+- setup and hold in both modes at every corner, on r26
+- routing, DRC and LVS on r26: no router marker, and the sign-off's
+  routing, drc and lvs checks pass
+- per-bank table on r26, every slack positive
+- one `make signoff` chain from a clean clone (r25), and its routed
+  database through the present ECO (r26)
 - removal at `spi_cs_n` (FP-7) and the layout picture (FP-8)
 
 `flow/route_repeaters.tcl` (repeaters along the global route's nets,
-off unless `ROUTE_REP_MIN` is set) is a trial step that r25 does not
-use.
+off unless `ROUTE_REP_MIN` is set) is a trial step that r26 does not
+use. `flow/retired/eco_incr_e19c5ff.tcl` is the ECO stage that made
+r25, kept outside the flow and CI; it runs at commit e19c5ff, with that
+commit's flow.
 
-The history of the runs, r1 to r25, is in `runs/README.rst` and the
+The history of the runs, r1 to r26, is in `runs/README.rst` and the
 records it lists.
 
 ## Using the repository
@@ -172,7 +176,7 @@ four-state reset simulation with its failing case.
 |---|---|
 | `make synth`, `floorplan`, `place_global`, `scan`, `place` | flow stages, each saving a database under `build/flow/` |
 | `make cts`, `route_global`, `route` | clock tree, global route with antennas and hold repair, one detailed route |
-| `make eco`, `final`, `picture` | the incremental ECO on the extracted routed chip (only changed nets routed again), the GDS with seal ring and fill, and the layout picture |
+| `make eco`, `final`, `picture` | the ECO on the extracted routed chip (repair, then the whole chip routed again on its guides), the GDS with seal ring and fill, and the layout picture |
 | `make signoff` | the whole flow to the picture, `signoff run signoff/psc_chip.toml`, then `check-layout`, `check-layout-bad`, `check-reset`, `check-reset-bad` and `clock-report`, and the stage times |
 | `make views`, `check-views`, `check-views-bad` | hand-off views (GDS, netlists, LEF, SPEF, SDC, Liberty per mode and corner) with a manifest, each read back; the models against flat timing, and the check on bad inputs |
 | `make stage-times`, `adopt-keys` | the latest time of each stage; records for a build folder made before the stage keys |
